@@ -24,7 +24,7 @@ SDC := constraints/bhs_slice.func.sdc constraints/bhs_slice.ports.sdc
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl $(SDC) THREADS=$(THREADS)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place repair cts route finish signoff own-checks cases ci ci-function \
+.PHONY: all synth floorplan pdn place repair cts route eco finish signoff own-checks cases ci ci-function \
 	ci-early ci-flow check-constraints check-floorplan check-floorplan-selftest picture FORCE
 
 all: repair
@@ -75,6 +75,7 @@ $(PNR)/%.odb:
 # clock tree, routing and finishing
 cts: $(PNR)/5_cts.odb
 route: $(PNR)/6_route.odb
+eco: $(PNR)/6_eco.odb
 finish: $(PNR)/7_final.gds runs/final_layout.png
 
 $(STAMPS)/cts.sha: $(PNR)/4_repair.odb FORCE
@@ -83,11 +84,16 @@ $(STAMPS)/cts.sha: $(PNR)/4_repair.odb FORCE
 $(STAMPS)/route.sha: $(PNR)/5_cts.odb FORCE
 	@$(STAMP) $@ flow/route.tcl $(FLOW_COMMON) $(PNR)/5_cts.odb
 
-$(STAMPS)/finish.sha: $(PNR)/6_route.odb FORCE
-	@$(STAMP) $@ flow/finish.tcl $(FLOW_COMMON) $(PNR)/6_route.odb
+# timing ECO on the routed database with extracted wires, then fill and the final views
+$(STAMPS)/eco.sha: $(PNR)/6_route.odb FORCE
+	@$(STAMP) $@ flow/eco.tcl flow/extract.tcl $(FLOW_COMMON) $(PNR)/6_route.odb
+
+$(STAMPS)/finish.sha: $(PNR)/6_eco.odb FORCE
+	@$(STAMP) $@ flow/finish.tcl $(FLOW_COMMON) $(PNR)/6_eco.odb
 
 $(PNR)/5_cts.odb: $(STAMPS)/cts.sha
 $(PNR)/6_route.odb: $(STAMPS)/route.sha
+$(PNR)/6_eco.odb: $(STAMPS)/eco.sha
 $(PNR)/7_final.odb: $(STAMPS)/finish.sha
 
 # GDS from the final DEF with the kit's layer map, cells and macros
@@ -122,7 +128,7 @@ runs/final_layout.png: $(PNR)/7_final.odb
 signoff:
 	rm -f $(STAMPS)/*.sha
 	$(MAKE) finish
-	signoff run signoff/bhs_slice.toml; verdict=$$?; \
+	signoff run signoff/bhs_slice.toml --record; verdict=$$?; \
 	$(MAKE) own-checks; checks=$$?; \
 	exit $$(( verdict || checks ))
 

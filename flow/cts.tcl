@@ -112,12 +112,335 @@ foreach net $trunk_nets {
 set hub_pin [get_pins -of_objects [get_nets $hub_net] -filter "direction == output"]
 create_clock -name clk_sample -period [get_property [get_clocks clk_sample] period] $hub_pin
 
+# SRAM clock pins off the hub net
+# the tree builder puts them on the clock gates' macro tree and matches that tree to the registers
+# with chains of delay buffers, which came out late after routing, so they join the register tree
+set macro_clock_pins {}
+foreach iterm [[$block findNet $hub_net] getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]} {
+    dict lappend macro_clock_pins [$iterm getInst] $iterm
+  }
+}
+dict for {macro iterms} $macro_clock_pins {
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+}
+
 # leaf clusters of 8 keep every clock net within the kit's fanout limit
 # the trunk carries its own rule, so the tree builder applies none (ODB-0445 in repair otherwise)
+# the clock gates are the macro sinks, and small macro clusters keep far gates off one buffer
 clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers \
   -sink_clustering_enable -sink_clustering_size $tree_cluster_size \
   -sink_clustering_max_diameter $tree_cluster_diameter -distance_between_buffers $tree_buffer_distance \
+  -macro_clustering_size $tree_macro_cluster_size -macro_clustering_max_diameter $tree_macro_cluster_diameter \
   -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+detailed_placement
+
+# SRAM clock pins on the register tree
+# each macro gets a copy of the nearest ungated leaf buffer, fed from that leaf's own input net
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend gated_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc ungated {net} {
+  while {[$net getName] ne $::hub_net} {
+    if {$net in $::gated_nets} {
+      return 0
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 1
+}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} {
+    continue
+  }
+  if {[ungated [[$inst findITerm A] getNet]]} {
+    lappend leaves $inst
+  }
+}
+set index 0
+dict for {macro iterms} $macro_clock_pins {
+  set pin_x 0
+  set pin_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set pin_x [expr {$pin_x + $x / [llength $iterms]}]
+    set pin_y [expr {$pin_y + $y / [llength $iterms]}]
+  }
+  set nearest ""
+  set distance Inf
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) < $distance} {
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      set nearest $leaf
+    }
+  }
+  lassign [$nearest getLocation] x y
+  set buffer [odb::dbInst_create $block [$nearest getMaster] clock_macro_buffer_$index]
+  $buffer setLocation [expr {int(($x + $pin_x) / 2)}] [expr {int(($y + $pin_y) / 2)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clock_macro_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm X] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  incr index
+}
+global_connect
+detailed_placement
+
+# registers that the tree builder left on a branch net, beside the buffers it drives, move to
+# the nearest of those buffers that has room; on a branch net they arrive a stage early and see
+# the slew of its long wire (191 ps at typical on one delay-line register)
+proc is_clock_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+set moved_sinks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set buffers {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_clock_buffer $inst]} {
+      lappend buffers $inst
+    } elseif {![[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $buffers] == 0 || [llength $registers] == 0} {
+    continue
+  }
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    set distance Inf
+    foreach buffer $buffers {
+      set leaf [[$buffer findITerm X] getNet]
+      set loads [expr {[llength [$leaf getITerms]] - 1}]
+      set leaf_has_buffers 0
+      foreach load [$leaf getITerms] {
+        if {[$load isInputSignal] && [is_clock_buffer [$load getInst]]} {
+          set leaf_has_buffers 1
+        }
+      }
+      if {$leaf_has_buffers || $loads >= $tree_cluster_size} {
+        continue
+      }
+      lassign [$buffer getLocation] bx by
+      if {abs($bx - $x) + abs($by - $y) < $distance} {
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        set best $leaf
+      }
+    }
+    if {$best ne ""} {
+      $iterm disconnect
+      $iterm connect $best
+      incr moved_sinks
+    }
+  }
+}
+puts "cts: $moved_sinks registers moved from branch nets to leaf buffers"
+
+# leaves of the gated trees clustered again by place
+# the tree builder splits a gated tree's sink region into halves by count, so one leaf can take
+# registers hundreds of microns apart (dwell.plan_clock spans 1,650 um) and break the clock-pin
+# slew limit; here each gated tree keeps its leaf buffers and their number, and its registers
+# are shared out again among them by capacitated k-means, at most a cluster's size a leaf
+proc tree_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend nets {*}[tree_nets [[$inst findITerm X] getNet]]
+    }
+  }
+  return $nets
+}
+
+proc leaf_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  return [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc cluster_sinks {points centres capacity} {
+  # points and centres are lists of {x y}; returns the centre index of each point
+  set count [llength $points]
+  for {set round 0} {$round < 30} {incr round} {
+    set pairs {}
+    set p 0
+    foreach point $points {
+      lassign $point px py
+      set c 0
+      foreach centre $centres {
+        lassign $centre cx cy
+        lappend pairs [list [expr {hypot($px - $cx, $py - $cy)}] $p $c]
+        incr c
+      }
+      incr p
+    }
+    set owner [lrepeat $count -1]
+    set load [lrepeat [llength $centres] 0]
+    set placed 0
+    foreach pair [lsort -real -index 0 $pairs] {
+      lassign $pair distance p c
+      if {[lindex $owner $p] >= 0 || [lindex $load $c] >= $capacity} {
+        continue
+      }
+      lset owner $p $c
+      lset load $c [expr {[lindex $load $c] + 1}]
+      if {[incr placed] == $count} {
+        break
+      }
+    }
+    set moved {}
+    set c 0
+    foreach centre $centres {
+      set sx 0.0
+      set sy 0.0
+      set n 0
+      foreach point $points o $owner {
+        if {$o == $c} {
+          set sx [expr {$sx + [lindex $point 0]}]
+          set sy [expr {$sy + [lindex $point 1]}]
+          incr n
+        }
+      }
+      lappend moved [expr {$n ? [list [expr {$sx / $n}] [expr {$sy / $n}]] : $centre}]
+      incr c
+    }
+    if {[info exists previous] && $previous eq $owner} {
+      break
+    }
+    set previous $owner
+    set centres $moved
+  }
+  return [list $owner $centres]
+}
+
+set reclustered 0
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set leaves {}
+  foreach net [tree_nets [[$gate findITerm GCLK] getNet]] {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set buffers [lmap iterm $loads {expr {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}}]
+    if {[llength $buffers] == 0} {
+      lappend leaves $net
+    } elseif {[llength $buffers] != [llength $loads]} {
+      # a net with buffers and registers both stays as built
+      set leaves {}
+      break
+    }
+  }
+  if {[llength $leaves] < 2} {
+    continue
+  }
+  set leaf_sinks {}
+  set points {}
+  set centres {}
+  set worst_before 0.0
+  foreach net $leaves {
+    set worst_before [expr {max($worst_before, [leaf_span $net])}]
+    set sx 0.0
+    set sy 0.0
+    set n 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      lappend leaf_sinks $iterm
+      lappend points [list $x $y]
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      incr n
+    }
+    lappend centres [list [expr {$sx / $n}] [expr {$sy / $n}]]
+  }
+  lassign [cluster_sinks $points $centres $tree_cluster_size] owner centres
+  # each cluster goes to the leaf buffer nearest its centre, one cluster a buffer
+  set pairs {}
+  set l 0
+  foreach net $leaves {
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    set c 0
+    foreach centre $centres {
+      lappend pairs [list [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}] $l $c]
+      incr c
+    }
+    incr l
+  }
+  set net_of [lrepeat [llength $centres] ""]
+  set taken {}
+  foreach pair [lsort -real -index 0 $pairs] {
+    lassign $pair distance l c
+    if {[lindex $net_of $c] ne "" || $l in $taken} {
+      continue
+    }
+    lset net_of $c [lindex $leaves $l]
+    lappend taken $l
+  }
+  foreach iterm $leaf_sinks o $owner {
+    $iterm disconnect
+    $iterm connect [lindex $net_of $o]
+  }
+  # a leaf left without registers is taken out
+  set kept {}
+  foreach net $net_of centre $centres {
+    set buffer [[$net getFirstOutput] getInst]
+    if {[llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      continue
+    }
+    $buffer setLocation [expr {int([lindex $centre 0])}] [expr {int([lindex $centre 1])}]
+    $buffer setPlacementStatus PLACED
+    lappend kept $net
+  }
+  set worst_after [tcl::mathfunc::max {*}[lmap net $kept {leaf_span $net}]]
+  puts [format "cts: %-45s %3d registers on %2d leaves, widest leaf %.0f um, now %2d leaves, widest %.0f um" \
+    [$gate getName] [llength $leaf_sinks] [llength $leaves] $worst_before [llength $kept] $worst_after]
+  incr reclustered
+}
+puts "cts: $reclustered gated trees clustered again"
 detailed_placement
 
 # clock arrivals, registers and macro clock pins apart
@@ -283,6 +606,7 @@ set cells_before [llength [get_cells *]]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 puts "cts: [expr {[llength [get_cells *]] - $cells_before}] cells added by hold repair"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_passes
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 set_thread_count $::env(THREADS)
-read_db $::env(PNR_DIR)/6_route.odb
+read_db $::env(PNR_DIR)/6_eco.odb
 set reports $::env(PNR_DIR)/reports
 
 # filler cells

@@ -46,9 +46,13 @@ report_stage "global route"
 # timing on global-route parasitics
 # the routed clock shifts some arrivals against the placement estimate, so hold is
 # repaired again here, and setup only back to zero
+# slew and capacitance first, since the wires are now longer than the placement estimate,
+# and again after hold repair, whose buffers land on data pins of the macros
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -repair_tns 100 -max_passes $repair_passes
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
-global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_route_congestion_repair.rpt
 estimate_parasitics -global_routing

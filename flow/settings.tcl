@@ -68,6 +68,8 @@ set tree_root_buffer sg13g2_buf_16
 set tree_cluster_size 8
 set tree_cluster_diameter 60
 set tree_buffer_distance 150
+set tree_macro_cluster_size 2
+set tree_macro_cluster_diameter 100
 set balance_buffer sg13g2_buf_4
 set balance_step 0.12
 set balance_rounds 3
@@ -86,6 +88,15 @@ set antenna_iterations 5
 set antenna_margin 10
 set antenna_rounds 3
 set route_end_iteration 64
+
+# timing ECO on the routed database, judged on extracted wires
+# the extraction here read setup 0.09 ns better and hold 0.04 ns worse than sign-off's on the
+# first full pass, so a round runs until setup has 0.1 ns and hold 0.02 ns in hand
+set eco_rounds 2
+set eco_setup_target 0.1
+set eco_hold_target 0.02
+set eco_setup_margin 0.15
+set eco_hold_margin 0.08
 
 # finishing
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

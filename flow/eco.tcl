@@ -1,0 +1,262 @@
+source flow/settings.tcl
+set_thread_count $::env(THREADS)
+# the routed database in, the repaired one out; the 133 MHz revision names its own pair
+set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "$::env(PNR_DIR)/6_route.odb"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "$::env(PNR_DIR)/6_eco.odb"}]
+set eco_tag [file rootname [file tail $eco_out]]
+read_db $eco_in
+
+# slow and fast corners
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+define_corners {*}$corners
+foreach corner $corners {
+  read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_views($corner).lib
+  foreach master [list $delay_master {*}$coef_masters $plan_master] {
+    read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_$sram_views($corner).lib
+  }
+}
+set ::clock_tree_built 1
+# the ECO works on what sign-off times in the func mode, with the scan controls held off; the
+# flow's own settling budget for the tester pins would otherwise make it rebuild the scan-enable
+# tree, whose new nets it reads without parasitics
+set ::env(FLOW_SCAN_FREE) 0
+read_sdc constraints/bhs_slice.func.sdc
+set_propagated_clock [all_clocks]
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $route_clock_layers -]
+set_global_routing_layer_adjustment Metal2 $route_adjustment(Metal2)
+set_global_routing_layer_adjustment Metal3 $route_adjustment(Metal3)
+set_global_routing_layer_adjustment Metal4 $route_adjustment(Metal4)
+set_global_routing_layer_adjustment Metal5 $route_adjustment(Metal5)
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set reports $::env(PNR_DIR)/reports
+
+# timing on the extracted wires, as the finishing stage reads it
+# the extraction runs in a session of its own: it reorders the wires of the nets that it reads,
+# and the router then stops on the off-grid stubs at macro and port pins (DRT-1010)
+proc extract {label} {
+  global corners eco_tag eco_setup_target eco_hold_target
+  set database $::env(PNR_DIR)/${eco_tag}_extract.odb
+  set spef $::env(PNR_DIR)/$eco_tag.spef
+  write_db $database
+  exec env EXTRACT_DB=$database EXTRACT_SPEF=$spef openroad -no_init -no_splash -exit flow/extract.tcl \
+    >& $::env(PNR_DIR)/logs/${eco_tag}_extract.log
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+  file delete $database
+  foreach corner $corners {
+    puts "eco: $label, corner $corner"
+    report_checks -path_delay max -scenes $corner -format slack_only -digits 3
+    report_checks -path_delay min -scenes $corner -format slack_only -digits 3
+  }
+  report_tns -max -digits 3
+  report_tns -min -digits 3
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  puts [format "eco: %s, setup %.3f ns, hold %.3f ns, slew misses %d, capacitance misses %d" \
+    $label [expr {$setup * 1e9}] [expr {$hold * 1e9}] $slew $capacitance]
+  return [expr {$setup < $eco_setup_target * 1e-9 || $hold < $eco_hold_target * 1e-9 || $slew || $capacitance}]
+}
+
+# instance, master and place of every standard cell, to find what a round changed
+proc cell_state {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} {
+      continue
+    }
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $state
+}
+
+# the pins of every signal net, to find the nets whose connections a round changed: pin swaps,
+# removed buffers and new cells all leave a wire that no longer fits its pins
+proc net_state {} {
+  set state {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+    dict set state [$net getName] [lsort $pins]
+  }
+  return $state
+}
+
+# drivers over their slew or capacitance limit on the extracted wires take a stronger cell of
+# their family: for a capacitance miss the weakest whose limit, taken as growing with the drive
+# strength as it does in the kit's inverters, covers the load with the cap margin; for a slew
+# miss the next one up
+proc upsize_electrical {} {
+  global cap_margin
+  set report $::env(PNR_DIR)/reports/eco_electrical_violators.rpt
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set file [open $report]
+  set lines [split [read $file] "\n"]
+  close $file
+  set misses {}
+  set section ""
+  foreach line $lines {
+    if {[regexp {^max (slew|capacitance)} $line -> section]} {
+      continue
+    }
+    if {[regexp {^(\S+/\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name limit value]} {
+      set ratio [expr {$section eq "capacitance" ? $value / $limit : 0.0}]
+      if {![dict exists $misses $name] || [dict get $misses $name] < $ratio} {
+        dict set misses $name $ratio
+      }
+    }
+  }
+  set resized 0
+  dict for {name ratio} $misses {
+    set pin [get_pins $name]
+    if {[get_property $pin direction] ne "output"} {
+      # a slew miss at an input is its driver's
+      set pin [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+      if {$pin eq ""} {
+        continue
+      }
+    }
+    set inst [get_cells -of_objects $pin]
+    set cell [get_property $inst ref_name]
+    if {![regexp {^(sg13g2_[a-z0-9]+?)_(\d+)$} $cell -> family strength]} {
+      continue
+    }
+    set strengths {}
+    foreach lib [get_lib_cells */${family}_*] {
+      if {[regexp "^${family}_(\\d+)\$" [get_name $lib] -> n] && $n > $strength \
+        && ![dict exists $::dont_use_set ${family}_$n]} {
+        lappend strengths $n
+      }
+    }
+    set choice ""
+    foreach n [lsort -integer -unique $strengths] {
+      set choice ${family}_$n
+      if {$ratio * (1.0 + $cap_margin / 100.0) <= double($n) / $strength} {
+        break
+      }
+    }
+    if {$choice ne ""} {
+      replace_cell $inst [lindex [get_lib_cells */$choice] 0]
+      puts "eco: [get_full_name $inst] $cell to $choice"
+      incr resized
+    }
+  }
+  puts "eco: [dict size $misses] pins over their slew or capacitance limit, $resized drivers sized up"
+}
+set ::dont_use_set {}
+foreach cell $dont_use_cells {
+  dict set ::dont_use_set $cell 1
+}
+
+set original [cell_state]
+set round 0
+while {[extract "round $round"] && $round < $eco_rounds} {
+  incr round
+  set before [cell_state]
+  set nets_before [net_state]
+  # only new and resized cells move in legalisation
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+  # the timer reads the extracted wires, but a net that a repair creates has none until it is
+  # routed, so buffers on long new nets came out weak: after round 1 of one trial, splitting
+  # long nets and rebuilding the scan-enable tree left setup at -0.87 ns and 107 slew misses.
+  # Setup is therefore repaired by sizing and pin swaps alone, hold by buffers next to their
+  # loads, and slew and capacitance by sizing up the drivers that the extraction shows over
+  upsize_electrical
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $repair_passes \
+    -skip_buffering -skip_gate_cloning
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+  upsize_electrical
+  # resized cells are unlocked so that a wider master can find room
+  set after [cell_state]
+  dict for {name value} $after {
+    if {[dict exists $before $name] && [dict get $before $name] ne $value} {
+      [$block findInst $name] setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  # wires of every net on a new, resized or moved cell, or with other pins than before, are
+  # routed again
+  set after [cell_state]
+  set touched {}
+  dict for {name pins} [net_state] {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+      dict set touched $name [$block findNet $name]
+    }
+  }
+  dict for {name value} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $value} {
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  # the router, reading a routed database, drops the first segment of a double-width wire that
+  # starts on a block pin with no extension, which opened clk_sample between its pin and the
+  # trunk; such nets are routed again in this session, whose own write-back keeps them whole
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [llength [$net getBTerms]] > 0} {
+      dict set touched [$net getName] $net
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: round $round, [dict size $touched] nets routed again"
+  global_route -end_incremental -congestion_report_file $reports/${eco_tag}_congestion.rpt
+  detailed_route -output_drc $reports/${eco_tag}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  set antenna_round 0
+  while {[check_antennas] && $antenna_round < $antenna_rounds} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $antenna_margin
+    detailed_route -output_drc $reports/${eco_tag}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+    incr antenna_round
+  }
+}
+check_antennas -report_file $reports/${eco_tag}_antennas.rpt
+
+# cells that the ECO added, removed, resized or moved, against the routed database
+set final [cell_state]
+set added 0
+set changed 0
+dict for {name value} $final {
+  if {![dict exists $original $name]} {
+    incr added
+  } elseif {[dict get $original $name] ne $value} {
+    incr changed
+  }
+}
+set removed [llength [lmap name [dict keys $original] {expr {[dict exists $final $name] ? [continue] : $name}}]]
+puts [format "eco: %d rounds; %d cells added, %d removed, %d resized or moved, of %d (%.2f%% touched)" \
+  $round $added $removed $changed [dict size $original] \
+  [expr {100.0 * ($added + $removed + $changed) / [dict size $original]}]]
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap fanout input_pins} -digits 3 > $reports/${eco_tag}_setup.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap fanout input_pins} -digits 3 > $reports/${eco_tag}_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${eco_tag}_electrical.rpt
+report_design_area
+
+write_db $eco_out
