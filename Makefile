@@ -15,8 +15,10 @@ OPENROAD := taskset -c $(CPUS) openroad -no_init -no_splash -exit
 export THREADS
 export NETLIST
 export PNR_DIR := $(PNR)
-# scan_en and scan_mode stay free in the flow so that shift paths get hold repair
-export FLOW_SCAN_FREE := 1
+# scan_en and scan_mode stay free in the flow's stages so that shift paths get hold repair;
+# the setting goes to those stages alone, since sign-off reads the same SDC and must see
+# the func mode's case analysis
+FLOW_ENV := FLOW_SCAN_FREE=1
 # the layout picture is drawn without a display
 export QT_QPA_PLATFORM := offscreen
 
@@ -69,7 +71,7 @@ $(PNR)/%.odb:
 	@mkdir -p $(LOGS) $(REPORTS)
 	@echo "openroad: $(call stage_script,$*), log in $(LOGS)/$*.log"
 	@start=$$(date +%s); \
-	$(OPENROAD) $(call stage_script,$*) > $(LOGS)/$*.log 2>&1 || { tail -20 $(LOGS)/$*.log; exit 1; }; \
+	$(FLOW_ENV) $(OPENROAD) $(call stage_script,$*) > $(LOGS)/$*.log 2>&1 || { tail -20 $(LOGS)/$*.log; exit 1; }; \
 	echo "$* $$(( $$(date +%s) - start )) s" | tee $(LOGS)/$*.time
 
 # clock tree, routing and finishing
@@ -141,7 +143,7 @@ picture: $(PNR)/4_repair.odb
 # constraints on the placed netlist: a name that matches nothing or an unconstrained endpoint fails
 CONSTRAINTS_LOG ?= $(LOGS)/check_constraints.log
 check-constraints: $(PNR)/3_place.odb
-	$(OPENROAD) flow/check_constraints.tcl > $(CONSTRAINTS_LOG) 2>&1 \
+	$(FLOW_ENV) $(OPENROAD) flow/check_constraints.tcl > $(CONSTRAINTS_LOG) 2>&1 \
 		|| { tail -20 $(CONSTRAINTS_LOG); exit 1; }
 	@if grep '\[WARNING STA-' $(CONSTRAINTS_LOG); then \
 		echo "check-constraints: the SDC names objects that do not exist" >&2; exit 1; fi

@@ -127,5 +127,14 @@ What each failure was, and the change for the next pass
   and made it worse (-0.920 ns after round 2), so the ECO now works on the ``func`` mode
   constraints alone. The budget stays open as a flow figure.
 
+The ECO stage as committed (sizing and pin swaps for setup, local buffers for hold, drivers
+sized up for slew and capacitance, ``clk_sample`` routed again in the stage's own session)
+was then run on full_03's routed database, with the finishing stage, at 7 threads. It took
+one round: setup -0.018 to +0.141 ns and hold -0.056 to +0.024 ns on its own extraction,
+one inverter sized up, 295 cells added and 17 resized or moved (0.72% of 43,479). Sign-off
+(``--only timing``) then read setup +0.082 ns, hold +0.029 ns, parasitics complete, and no
+slew, capacitance or clock-slew miss; ``scripts/clock_check.sh`` read 2.797 ns insertion and
+0.558 ns skew at the slow corner. The next pass, from a clean checkout, runs this flow.
+
 Not run on full_02 and full_03: function, logic, layout and deck groups of sign-off, and the
 project's scan shift, four-state, utilization and TopMetal2 checks.
