@@ -21,7 +21,8 @@ specification.
 The RTL is frozen as of the first full pass to GDS (run full_01), whose reports
 called for no RTL change. The outline is fixed with it: a core of
 2120.64 x 1413.72 um in a die of 2140.80 x 1436.40 um. After the freeze an RTL
-change needs a reason from a report, a review or a failing test.
+change needs a reason from a report, a review or a failing test. The block is signed off
+at 128 MHz on the layout of run full_04, with no RTL change after the freeze.
 
 
 Overview
@@ -862,40 +863,40 @@ estimates.
      - place_03, floorplan check
    * - ``clk_sample`` insertion delay, slow corner
      - 2.5 ns budget, at most 3.0 ns
-     -
-     - clock tree run
+     - 2.797 ns routed and extracted (2.499 ns mean)
+     - full_04, clock check
    * - ``clk_sample`` skew, slow corner
      - 0.45 ns aim, at most 0.6 ns
-     -
-     - clock tree run
+     - 0.558 ns over all 6,008 sinks, routed and extracted
+     - full_04, clock check
    * - setup slack of the SRAM read paths, 7.8125 ns
      - about 1.5 ns
-     -
-     - routed sign-off run
+     - +0.082 ns: the delay-line macro read into the FIR tap registers is the worst path
+     - full_04, sign-off
    * - setup slack, routed, 7.8125 ns and 7.519 ns
      - 0 ns or better
-     -
-     - routed sign-off run
+     - +0.082 ns at 7.8125 ns; 7.519 ns not run
+     - full_04, sign-off
    * - hold slack, routed, slow and fast corners
      - 0 ns or better
-     -
-     - routed sign-off run
+     - +0.222 ns slow, +0.166 ns typical, +0.029 ns fast
+     - full_04, sign-off
    * - static IR drop, VDD and VSS
      - at most 3%
-     -
-     - routed sign-off run
+     - 0.083% (1.00 mV) at 75.50 mW
+     - full_04, sign-off
    * - scan chain lengths, chains 0 to 8
      -
-     -
-     - scan run
+     - 8 x 749 on ``clk_sample``, 54 on ``clk_ref``
+     - full_04, scan shift check
    * - throughput, samples per cycle per path
      - 1.0
-     -
-     - testbench run +test=workload
+     - 1.0
+     - full_04, sign-off bench (+test=workload)
    * - latency at D = 0, cycles
      - 8, at most 11
-     -
-     - testbench run +test=workload
+     - 8
+     - full_04, sign-off bench (+test=workload)
    * - instances touched by the 133 MHz ECO
      - at most 3%
      -

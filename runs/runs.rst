@@ -55,9 +55,38 @@ macros and the tie cells.
      - 0 (router and kit deck)
      - 1756254
      - 43619
+   * - full_02
+     - GDS, sign-off timing only
+     - -0.078
+     - -0.078
+     - -0.045
+     - 0
+     - router 0, deck not run
+     - not read
+     - not read
+   * - full_03
+     - GDS, sign-off timing only
+     - 0.109
+     - 0.000
+     - 0.082
+     - 0
+     - router 0, deck not run
+     - not read
+     - not read
+   * - full_04
+     - GDS, sign-off, SIGNOFF PASS
+     - 0.082
+     - 0.000
+     - 0.029
+     - 0
+     - 0 (router and kit deck)
+     - 1757945
+     - 43774
 
 The records are ``synth_01.rst`` (cell count against TAPS), ``place_01.rst``,
-``place_02.rst``, ``place_03.rst``, ``full_01.rst`` and ``cts_02.rst`` (tree changes judged
-at global route, not yet in the flow). The full_01 row holds the
-sign-off figures of the extracted layout (slow corner setup, worst hold of any corner),
-and its cell count is sign-off's placed cells (no fill or tap cells).
+``place_02.rst``, ``place_03.rst``, ``full_01.rst``, ``cts_02.rst`` (tree changes judged
+at global route), ``full_02.rst`` (full_02 and full_03: the reworked tree and the ECO
+stage) and ``full_04.rst`` (the signed-off pass from a clean checkout). The rows of the
+full runs hold sign-off's figures of the extracted layout (slow corner setup, worst hold of
+any corner), and their cell count is sign-off's placed cells (no fill or tap cells).
+``signoff.csv`` is written by ``signoff run --record`` and holds the figures of full_04.

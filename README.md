@@ -9,9 +9,9 @@ A hop plan, loaded through an in-band configuration stream, is started on the on
 epoch. The block holds about 32,000 cells and 12 SRAM macros, and is signed off at
 128 MHz, with a timing ECO to 133 MHz on the routed database.
 
-![layout of bhs_slice, run full_01](runs/final_layout.png)
+![layout of bhs_slice, run full_04](runs/final_layout.png)
 
-Final layout (run full_01): the four lanes with their delay-line and coefficient macros,
+Final layout (run full_04): the four lanes with their delay-line and coefficient macros,
 path 0 to the north, the plan macros in the south band, the clock trunk up the middle
 channel and the TopMetal1 supply straps.
 
@@ -19,39 +19,42 @@ channel and the TopMetal1 supply straps.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sample clock at netlist freeze | 128 MHz (7.8125 ns), slow corner with OCV | setup slack -0.492 ns (34 endpoints) | full_01, sign-off |
-| hold, every corner | no violation | -0.187 ns (slow), -0.135 ns (fast) | full_01, sign-off |
+| sample clock at netlist freeze | 128 MHz (7.8125 ns), slow corner with OCV | setup slack +0.082 ns | full_04, sign-off |
+| hold, every corner | no violation | +0.029 ns (fast), +0.222 ns (slow) | full_04, sign-off |
 | sample clock after ECO | 133 MHz (7.519 ns) | not started | |
-| clock insertion, slow corner | 3.0 ns or less | 3.289 ns | full_01, clock check |
-| clock skew, slow corner | 0.6 ns or less | 1.063 ns | full_01, clock check |
-| cells | about 32,000 (TAPS 3 to 5) | 31,926 logic cells at TAPS = 4 | synth_01 |
-| SRAMs | 12 | 12 | full_01 |
-| utilization | 53% at the floorplan | 53.00% at the floorplan, 58.6% final | full_01, utilization check |
-| throughput | 1 sample per cycle per path | 1.0 | testbench run +test=workload |
-| latency | 11 + D cycles or fewer | 8 + D | testbench run +test=workload |
-| static IR drop | 3% per rail | 0.089% (1.06 mV at 77.1 mW) | full_01, sign-off |
-| DRC, LVS | clean, no waiver | both clean with the kit's decks; density not checked | full_01, sign-off |
-| sign-off | SIGNOFF PASS | not signed off: slack, clocks and electrical fail | full_01 |
+| clock insertion, slow corner | 3.0 ns or less | 2.797 ns | full_04, clock check |
+| clock skew, slow corner | 0.6 ns or less | 0.558 ns | full_04, clock check |
+| cells | about 32,000 (TAPS 3 to 5) | 31,942 logic cells at TAPS = 4 | full_04, sign-off |
+| SRAMs | 12 | 12 | full_04 |
+| utilization | 53% at the floorplan | 53.00% at the floorplan, 58.64% final | full_04, utilization check |
+| throughput | 1 sample per cycle per path | 1.0 | full_04, sign-off bench |
+| latency | 11 + D cycles or fewer | 8 + D | full_04, sign-off bench |
+| power | | 75.50 mW on the workload run | full_04, sign-off |
+| static IR drop | 3% per rail | 0.083% (1.00 mV) | full_04, sign-off |
+| DRC, LVS | clean, no waiver | both clean with the kit's decks; density not checked | full_04, sign-off |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | full_04 |
 
-Figures come from commit 229d6b4 and the run records in `runs/` (full_01 is the first full
-pass to GDS). This is a single flat level, so flat timing is sign-off's own timing.
+Figures come from run full_04 (`runs/full_04.rst`): the flow built by `make signoff` in a
+clean clone of commit 24c3d65, and sign-off with `--record` and the own checks run on it at
+commit f1d44af, which changes no flow script or constraint. `runs/signoff.csv` holds its
+recorded figures. This is a single flat level, so flat timing is sign-off's own timing.
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the RTL at full size (frozen at
 full_01), the reference model and its generated cases, the self-checking testbench
 (eight runs, passing on the RTL and on both netlists), coverage and mutants in CI,
-constraints for the `func` and `shift` modes, and the flow from synthesis to GDS. In the
-first full pass sign-off passed design, bench, coverage, gatesim, mutants, size,
-structure, equivalence, crossings, RTL match, placement, antennas, grid, routing,
-macros, power, IR drop, DRC, LVS, parasitics, corners, exceptions, constraints and SDC. The
-project's own scan shift, four-state reset, utilization and TopMetal2 checks pass.
+constraints for the `func` and `shift` modes, and the flow from synthesis through a timing
+ECO on the routed database to GDS. The block is signed off at 128 MHz: `signoff run` gives
+SIGNOFF PASS on full_04 with every check run in both modes at the slow, typical and fast
+corners, and `signoff/pending` is empty. The project's own scan shift, four-state reset,
+clock insertion and skew, utilization and TopMetal2 checks pass.
 
-Open, each listed in `signoff/pending`: the sample-clock tree misses both caps after
-extraction, which makes setup and hold negative; clock-pin slew behind one clock gate;
-slew and capacitance at some coefficient-macro inputs; and the sign-off record. The
-133 MHz ECO has not started. Three mutants survive and are argued in
-`runs/mutants_01.rst` to have no effect at the ports. The block is not signed off.
+Open: the 133 MHz ECO has not started. The fast-corner hold margin is thin (+0.029 ns).
+The flow's own budget for `scan_en` and `scan_mode` to settle within one sample period,
+which sign-off does not time (its modes hold both pins by case analysis), is missed by
+0.388 ns on the flow's extraction. Three mutants survive and are argued in
+`runs/mutants_01.rst` to have no effect at the ports. DRC does not check density.
 
 ## Tools
 
@@ -65,7 +68,7 @@ from `$PDK_ROOT/ihp-sg13g2`; no kit file is copied into the repository.
 | command | does |
 |---|---|
 | `make ci` | the test command: sign-off of the sources (lock, design, bench, coverage, mutants), the flow through placement with its constraint and floorplan checks, and the early sign-off on the placed database |
-| `make finish` | synthesis through the GDS, one database per stage in `build/pnr/` |
+| `make finish` | synthesis through the GDS, one database per stage in `build/pnr/`: floorplan, grid, placement, repair, clock tree, route, ECO on the routed database, finishing |
 | `make signoff` | everything from a clean build, then `signoff run` and the project's own checks (`make own-checks`) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `signoff run signoff/bhs_slice.toml --only lock,design,bench` | the testbench on the RTL |
