@@ -73,3 +73,8 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 11
+
+# outline fixed at RTL freeze: 2140.80 x 1436.40 um die, from 53% utilization at the floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 3075050
