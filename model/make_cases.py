@@ -698,6 +698,21 @@ def build_filter(period_fs):
     builder.ch_valid = 1
     index, event = builder.epoch(0x200)
     builder.run_until(event + 32 + 64 * 5 + 64 + 150)
+
+    builder.case("guard_lengths_above_127")
+    # short guards come one and seven dwells after long ones, because boundary-queue entries
+    # keep their old descriptor after they leave the queue
+    guards = (200, 0, 1, 2, 100, 4, 5, 6, 255, 130, 0)
+    lengths = (240, 64, 64, 64, 128, 64, 64, 64, 64, 160, 300)
+    plan = [entry(length=lengths[index], guard=guard, bank=0x90 + index, routes=changing_routes(index, 3),
+                  delays=(0, 1, 5, 3), phases=(0, 17, 128, 255), last=index == len(guards) - 1)
+            for index, guard in enumerate(guards)]
+    load(builder, plan)
+    builder.swap(0x300)
+    builder.drain()
+    index, event = builder.epoch(0x300)
+    builder.run_until(event + 32 + sum(lengths) + 100)
+    status_now(builder)
     return builder
 
 
