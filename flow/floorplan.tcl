@@ -21,7 +21,7 @@ set block [ord::get_db_block]
 set_dft_config -max_chains [expr {$sample_chains + $reference_chains}] -clock_mixing no_mix
 scan_replace
 
-# core size from the scan netlist
+# fixed outline, and the utilization that the scan netlist gives in it
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -35,20 +35,18 @@ foreach inst [$block getInsts] {
 }
 set site_width 0.48
 set row_height 3.78
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {round(sqrt($core_target * $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_target / $core_width / $row_height) * $row_height}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
-
 set core_x $core_margin_x
 set core_y $core_margin_y
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set core_height [expr {$die_height - 2 * $core_margin_y}]
 set core_right [expr {$core_x + $core_width}]
 set core_top [expr {$core_y + $core_height}]
-set die_right [expr {$core_right + $core_margin_x}]
-set die_top [expr {$core_top + $core_margin_y}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.2f%%" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
 initialize_floorplan -site CoreSite \
-  -die_area [list 0 0 $die_right $die_top] \
+  -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x $core_y $core_right $core_top]
 
 # tracks on the cells' own grid

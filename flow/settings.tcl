@@ -1,10 +1,13 @@
 # floorplan
+# the outline was fixed at RTL freeze from the scan netlist at 53% utilization and 1.5:1, and
+# stays as it is whatever the netlist's area does later
+set die_width 2140.80
+set die_height 1436.40
 set core_utilization 0.53
-set core_aspect 1.5
+set utilization_tolerance 0.01
 # the core origin sits on the track grid in x and on a row boundary in y
 set core_margin_x 10.08
 set core_margin_y 11.34
-set utilization_tolerance 0.01
 set macro_halo 20.0
 set macro_channel 40.0
 set plan_channel 100.0
@@ -50,6 +53,11 @@ set macro_strap_offset 10.0
 set sample_chains 8
 set reference_chains 1
 set scan_band 37.8
+# scan_en and scan_mode trees, built by place at the liberty fanout limit
+set scan_tree_fanout 8
+set scan_tree_buffer sg13g2_buf_4
+set scan_tree_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set scan_tree_slew 0.3
 set synchronizer_first_stage {first_stage$}
 
 # analysis corners

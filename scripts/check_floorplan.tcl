@@ -35,7 +35,7 @@ if {[catch {source $settings} message]} {
   puts "check_floorplan: FAIL settings $settings do not read: $message"
   exit 1
 }
-set required {core_utilization utilization_tolerance macro_halo macro_channel delay_master coef_masters
+set required {die_width die_height core_utilization utilization_tolerance macro_halo macro_channel delay_master coef_masters
   plan_master west_pin_layer east_pin_layer south_pin_layers signal_layers clock_layers
   allowed_signal_layers supply_pin_layer forbidden_layers sample_chains reference_chains
   synchronizer_first_stage}
@@ -75,6 +75,14 @@ section "utilization" {
   set core [$block getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy]}]
   set utilization [expr {$area / $core_area}]
+  set die [$block getDieArea]
+  set units [$block getDbUnitsPerMicron]
+  set outline [format "%.2f x %.2f um" [expr {double([$die dx]) / $units}] [expr {double([$die dy]) / $units}]]
+  if {$outline ne [format "%.2f x %.2f um" $die_width $die_height]} {
+    fail "die $outline is not the fixed outline of $die_width x $die_height um"
+  } else {
+    pass "die $outline, the fixed outline"
+  }
   set message [format "utilization at the floorplan %.4f against %.2f +- %.2f" \
     $utilization $core_utilization $utilization_tolerance]
   if {abs($utilization - $core_utilization) > $utilization_tolerance} {

@@ -22,6 +22,16 @@ write_db $work/rotated.odb
 TCL
 $openroad "$work/rotate.tcl" > "$work/rotate.log" 2>&1
 
+# a die one row taller than the fixed outline
+cat > "$work/outline.tcl" <<TCL
+read_db $pnr/1_floorplan.odb
+set block [ord::get_db_block]
+set die [\$block getDieArea]
+\$block setDieArea [odb::new_Rect [\$die xMin] [\$die yMin] [\$die xMax] [expr {[\$die yMax] + 3780}]]
+write_db $work/outline.odb
+TCL
+$openroad "$work/outline.tcl" > "$work/outline.log" 2>&1
+
 # settings that route signals on the chip's layer
 sed 's/^set signal_layers .*/set signal_layers {Metal2 TopMetal2}/' flow/settings.tcl > "$work/settings.tcl"
 if ! grep -q 'TopMetal2}' "$work/settings.tcl"; then
@@ -53,6 +63,7 @@ expect_failure() {
 }
 
 expect_failure rotated_macro "expected R0" scripts/check_floorplan.tcl CHECK_PLACED="$work/rotated.odb"
+expect_failure moved_outline "is not the fixed outline" scripts/check_floorplan.tcl CHECK_FLOORPLAN="$work/outline.odb"
 expect_failure wrong_layer "outside Metal1" scripts/check_floorplan.tcl CHECK_SETTINGS="$work/settings.tcl"
 expect_failure missing_database "is missing" scripts/check_floorplan.tcl CHECK_PLACED="$work/absent.odb"
 expect_failure unbounded_reset "is unconstrained" flow/check_constraints.tcl CHECK_SDC="$work/bhs_slice.func.sdc"
@@ -71,4 +82,4 @@ if ! grep -q "names objects that do not exist" "$work/unmatched_name.log"; then
   exit 1
 fi
 echo "check_floorplan self-test: unmatched_name rejected: $(grep -m1 'WARNING STA-' "$work/unmatched_name.log")"
-echo "check_floorplan self-test: 5 bad inputs rejected"
+echo "check_floorplan self-test: 6 bad inputs rejected"

@@ -3,6 +3,7 @@ set final_db $::env(UTILIZATION_FINAL)
 set target $::env(UTILIZATION_TARGET)
 set tolerance $::env(UTILIZATION_TOLERANCE)
 set failures 0
+source flow/settings.tcl
 
 proc fail {message} {
   incr ::failures
@@ -35,7 +36,8 @@ proc measure {path} {
   set square [expr {double([$block getDbUnitsPerMicron]) ** 2}]
   return [dict create cells [expr {$cells / $square}] macros [expr {$macros / $square}] count $count \
     core [expr {$core_area / $square}] width [expr {[$core dx] / sqrt($square)}] \
-    height [expr {[$core dy] / sqrt($square)}] utilization [expr {($cells + $macros) / $core_area}]]
+    height [expr {[$core dy] / sqrt($square)}] utilization [expr {($cells + $macros) / $core_area}] \
+    die [list [expr {[[$block getDieArea] dx] / sqrt($square)}] [expr {[[$block getDieArea] dy] / sqrt($square)}]]]
 }
 
 foreach path [list $floorplan_db $final_db] {
@@ -53,7 +55,14 @@ foreach {name figures} [list floorplan $start final $end] {
     [dict get $figures macros] [dict get $figures width] [dict get $figures height] [dict get $figures core]]
 }
 
-# the floorplan is sized from the scan netlist at the starting utilization
+# the outline is fixed, so a netlist whose area has moved shows as a utilization off the target
+foreach {name figures} [list floorplan $start final $end] {
+  lassign [dict get $figures die] width height
+  if {abs($width - $die_width) > 1e-3 || abs($height - $die_height) > 1e-3} {
+    fail [format "the %s die is %.2f x %.2f um, not the fixed outline of %.2f x %.2f um" \
+      $name $width $height $die_width $die_height]
+  }
+}
 set start_utilization [dict get $start utilization]
 if {abs($start_utilization - $target) > $tolerance} {
   fail [format "floorplan utilization %.2f%% is not within %.2f points of %.2f%%" \
