@@ -57,7 +57,7 @@ $(STAMPS)/place.sha: $(PNR)/2_pdn.odb FORCE
 	@$(STAMP) $@ flow/place.tcl flow/scan_chains.tcl $(FLOW_COMMON) $(PNR)/2_pdn.odb
 
 $(STAMPS)/repair.sha: $(PNR)/3_place.odb FORCE
-	@$(STAMP) $@ flow/repair.tcl $(FLOW_COMMON) $(PNR)/3_place.odb
+	@$(STAMP) $@ flow/repair.tcl flow/scan_tree.tcl $(FLOW_COMMON) $(PNR)/3_place.odb
 
 $(PNR)/1_floorplan.odb: $(STAMPS)/floorplan.sha
 $(PNR)/2_pdn.odb: $(STAMPS)/pdn.sha

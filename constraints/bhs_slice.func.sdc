@@ -14,11 +14,15 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk_ref]
 
 # scan controls
 if {[info exists ::env(FLOW_SCAN_FREE)] && $::env(FLOW_SCAN_FREE)} {
-  set_input_delay 0.0 -clock clk_sample [get_ports {scan_en scan_mode}]
-  # scan_en and scan_mode are quasi-static tester pins, so their trees only need to settle within one sample period
-  set_max_delay $sample_period -ignore_clock_latency -from [get_ports {scan_en scan_mode}]
-  # tester pins hold still around every capture edge, so their hold is not checked
-  set_false_path -hold -from [get_ports {scan_en scan_mode}]
+  set scan_controls [get_ports {scan_en scan_mode}]
+  # the tester moves scan_en and scan_mode only while both clocks are stopped, at least one
+  # sample period after the last edge and one before the next, which is what the two input
+  # delays state for hold
+  set_input_delay -max 0.0 -clock clk_sample $scan_controls
+  set_input_delay -min $sample_period -clock clk_sample $scan_controls
+  # the controls then settle at every sink within that period, in either clock domain and
+  # whatever the sink's clock latency, so the bound replaces the single-cycle check
+  set_max_delay $sample_period -ignore_clock_latency -from $scan_controls
 } else {
   # functional mode holds scan shift and the reset bypass off
   set_case_analysis 0 [get_ports {scan_en scan_mode}]

@@ -142,7 +142,12 @@ proc upsize_electrical {} {
       }
     }
     if {$choice ne ""} {
+      # a scan-tree buffer is sized like any other driver, and stays held against other repairs
+      set db_inst [[ord::get_db_block] findInst [get_full_name $inst]]
+      set held [$db_inst isDoNotTouch]
+      $db_inst setDoNotTouch 0
       replace_cell $inst [lindex [get_lib_cells */$choice] 0]
+      $db_inst setDoNotTouch $held
       puts "eco: [get_full_name $inst] $cell to $choice"
       incr resized
     }
@@ -228,11 +233,19 @@ while {[extract "round $round"] && $round < $eco_rounds} {
   puts "eco: round $round, [dict size $touched] nets routed again"
   global_route -end_incremental -congestion_report_file $reports/${eco_tag}_congestion.rpt
   detailed_route -output_drc $reports/${eco_tag}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  # diodes can go on the scan trees' nets, which are held against repair
+  set held_nets [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
   set antenna_round 0
   while {[check_antennas] && $antenna_round < $antenna_rounds} {
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $antenna_margin
     detailed_route -output_drc $reports/${eco_tag}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
     incr antenna_round
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 1
   }
 }
 check_antennas -report_file $reports/${eco_tag}_antennas.rpt

@@ -7,6 +7,9 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set reports $::env(PNR_DIR)/reports
 
+# scan-enable and scan-mode trees
+source flow/scan_tree.tcl
+
 # placed timing before repair
 estimate_parasitics -placement
 report_worst_slack -max -digits 3

@@ -59,6 +59,11 @@ estimate_parasitics -global_routing
 report_stage "timing repair"
 
 # antennas
+# the scan trees' nets are held against repair, and released here so that diodes can go on them
+set held_nets [lmap net [[ord::get_db_block] getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 repair_antennas sg13g2_antennanp -iterations $antenna_iterations -ratio_margin $antenna_margin
 check_placement -verbose
 estimate_parasitics -global_routing
@@ -76,6 +81,9 @@ while {[check_antennas] && $round < $antenna_rounds} {
   incr round
 }
 check_antennas -report_file $reports/6_route_antennas.rpt
+foreach net $held_nets {
+  $net setDoNotTouch 1
+}
 estimate_parasitics -global_routing
 report_stage "detailed route"
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \

@@ -10,7 +10,7 @@ UTILIZATION_TOLERANCE ?= 0.01
 CLOCK_INSERTION_LIMIT ?= 3.0
 CLOCK_SKEW_LIMIT ?= 0.6
 
-OWN_CHECKS := scan-shift xcheck clock-check utilization tm2-check
+OWN_CHECKS := scan-shift xcheck clock-check scan-control utilization tm2-check
 
 .PHONY: own-checks own-checks-selftest $(OWN_CHECKS)
 
@@ -39,6 +39,15 @@ xcheck: $(FINAL_NETLIST)
 clock-check:
 	CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
 		scripts/clock_check.sh $(FINAL_ODB) $(CHECKS)/clock
+
+# scan_en and scan_mode at the slow corner, on the clock check's extraction scaled as it scales it
+scan-control:
+	@if ! grep -q '^\*C_UNIT 1 PF' $(CHECKS)/clock/nominal.spef; then \
+		echo "scan_control: FAIL $(CHECKS)/clock/nominal.spef is missing or not in PF" >&2; exit 1; fi
+	sed "0,/^\*C_UNIT 1 PF/s//*C_UNIT 1.12 PF/" $(CHECKS)/clock/nominal.spef > $(CHECKS)/scan_control_slow.spef
+	SCAN_CONTROL_DB=$(FINAL_ODB) SCAN_CONTROL_PARASITICS=$(CHECKS)/scan_control_slow.spef \
+	SCAN_CONTROL_REPORT=$(CHECKS)/scan_control.rpt $(if $(SAMPLE_PERIOD),SAMPLE_PERIOD=$(SAMPLE_PERIOD)) \
+		timeout 600 $(OPENROAD) scripts/scan_control.tcl
 
 utilization:
 	UTILIZATION_FLOORPLAN=$(FLOORPLAN_ODB) UTILIZATION_FINAL=$(FINAL_ODB) \

@@ -77,9 +77,31 @@ expect_failure clock-check-slew "clock-path pins over the slew limit" \
   env CLOCK_SDC_DIR="$work/constraints" CLOCK_PARASITICS="$parasitics" \
   scripts/clock_check.sh "$final_odb" "$work/clock_slew"
 
+# a settling budget of 1.5 ns for the scan controls
+expect_failure scan-control "scan_en .*misses its settling budget" \
+  env SCAN_CONTROL_DB="$final_odb" SCAN_CONTROL_PARASITICS="$parasitics" SCAN_CONTROL_REPORT="$work/scan_control.rpt" \
+  SAMPLE_PERIOD=1.5 $openroad scripts/scan_control.tcl
+
 # a starting utilization that the floorplan was not sized for
 expect_failure utilization "floorplan utilization .* is not within" \
   env UTILIZATION_FLOORPLAN="$floorplan_odb" UTILIZATION_FINAL="$final_odb" UTILIZATION_TARGET=0.60 \
+  UTILIZATION_TOLERANCE=0.01 $openroad scripts/utilization.tcl
+
+# a floorplan whose die is one row taller than the fixed outline
+cat > "$work/outline.tcl" <<TCL
+read_db $floorplan_odb
+set block [ord::get_db_block]
+set die [\$block getDieArea]
+\$block setDieArea [odb::new_Rect [\$die xMin] [\$die yMin] [\$die xMax] [expr {[\$die yMax] + 3780}]]
+write_db $work/outline.odb
+TCL
+if ! $openroad "$work/outline.tcl" > "$work/outline.log" 2>&1; then
+  tail -5 "$work/outline.log" >&2
+  echo "selftest: could not write the moved outline" >&2
+  exit 1
+fi
+expect_failure utilization-outline "floorplan die is .* not the fixed outline" \
+  env UTILIZATION_FLOORPLAN="$work/outline.odb" UTILIZATION_FINAL="$final_odb" UTILIZATION_TARGET=0.53 \
   UTILIZATION_TOLERANCE=0.01 $openroad scripts/utilization.tcl
 
 # two wide TopMetal2 lines 2 um apart over 60 um
