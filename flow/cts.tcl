@@ -396,27 +396,39 @@ foreach gate [$block getInsts] {
     lappend centres [list [expr {$sx / $n}] [expr {$sy / $n}]]
   }
   lassign [cluster_sinks $points $centres $tree_cluster_size] owner centres
-  # each cluster goes to the leaf buffer nearest its centre, one cluster a buffer
-  set pairs {}
-  set l 0
+  # each cluster goes to a leaf near its centre, one cluster a leaf; the leaf buffer moves to
+  # the centre, so the wire that counts runs from the leaf's parent, and matching on the leaf's
+  # own place had hung a cluster 1,300 um west of its parent in dwell.plan_clock; the clusters
+  # farthest from any parent choose first, so that the far ones are not left the leftovers
+  set parents {}
   foreach net $leaves {
-    lassign [[[$net getFirstOutput] getInst] getLocation] x y
-    set c 0
-    foreach centre $centres {
-      lappend pairs [list [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}] $l $c]
-      incr c
-    }
-    incr l
+    set leaf_buffer [[$net getFirstOutput] getInst]
+    set parent [[[[$leaf_buffer findITerm A] getNet] getFirstOutput] getInst]
+    lappend parents [$parent getLocation]
+  }
+  set distances {}
+  set order {}
+  set c 0
+  foreach centre $centres {
+    set row [lmap place $parents {expr {hypot([lindex $place 0] - [lindex $centre 0], [lindex $place 1] - [lindex $centre 1])}}]
+    lappend distances $row
+    lappend order [list [tcl::mathfunc::min {*}$row] $c]
+    incr c
   }
   set net_of [lrepeat [llength $centres] ""]
   set taken {}
-  foreach pair [lsort -real -index 0 $pairs] {
-    lassign $pair distance l c
-    if {[lindex $net_of $c] ne "" || $l in $taken} {
-      continue
+  foreach item [lsort -real -decreasing -index 0 $order] {
+    set c [lindex $item 1]
+    set best ""
+    set l 0
+    foreach distance [lindex $distances $c] {
+      if {$l ni $taken && ($best eq "" || $distance < [lindex $distances $c $best])} {
+        set best $l
+      }
+      incr l
     }
-    lset net_of $c [lindex $leaves $l]
-    lappend taken $l
+    lset net_of $c [lindex $leaves $best]
+    lappend taken $best
   }
   foreach iterm $leaf_sinks o $owner {
     $iterm disconnect
