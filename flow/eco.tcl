@@ -216,11 +216,12 @@ while {[extract "round $round"] && $round < $eco_rounds} {
       }
     }
   }
-  # the router, reading a routed database, drops the first segment of a double-width wire that
-  # starts on a block pin with no extension, which opened clk_sample between its pin and the
-  # trunk; such nets are routed again in this session, whose own write-back keeps them whole
+  # the router drops segments of double-width wires that it reads from the routed database,
+  # which opened clk_sample between its pin and the trunk, and on a later trial two trunk nets
+  # that it ripped up as neighbours; every such net is therefore routed again whole in this
+  # session, whose own write-back keeps it connected
   foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL" && [llength [$net getBTerms]] > 0} {
+    if {[$net getNonDefaultRule] ne "NULL"} {
       dict set touched [$net getName] $net
     }
   }
