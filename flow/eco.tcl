@@ -42,8 +42,12 @@ proc extract {label} {
   write_db $database
   exec env EXTRACT_DB=$database EXTRACT_SPEF=$spef openroad -no_init -no_splash -exit flow/extract.tcl \
     >& $::env(PNR_DIR)/logs/${eco_tag}_extract.log
+  # the kit's rules are nominal, and sign-off scales their capacitance at the slow and fast
+  # corners, so the ECO does the same to see the same slew and capacitance misses
   foreach corner $corners {
-    read_spef -corner $corner $spef
+    exec sed "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $::extraction_scale($corner) PF/" $spef > $spef.$corner
+    read_spef -corner $corner $spef.$corner
+    file delete $spef.$corner
   }
   file delete $database
   foreach corner $corners {

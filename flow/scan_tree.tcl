@@ -94,7 +94,8 @@ proc build_level {name driver_net points level} {
     set y [expr {int([::tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group])}]
     lassign [free_place $x $y] x y
     set index [incr scan_tree_count($name)]
-    set buffer [odb::dbInst_create $block $master ${name}_tree_$index]
+    # buffer and net names differ, since a Verilog netlist cannot hold a cell and a wire of one name
+    set buffer [odb::dbInst_create $block $master ${name}_tree_buffer_$index]
     set net [odb::dbNet_create $block ${name}_tree_$index]
     [$buffer findITerm A] connect $driver_net
     [$buffer findITerm X] connect $net
@@ -120,7 +121,7 @@ foreach port {scan_en scan_mode} {
 
   # the root sits beside the pin, so the port sees one buffer's input
   set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-  set root [odb::dbInst_create $block [[ord::get_db] findMaster $scan_tree_buffer] ${port}_tree_root]
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster $scan_tree_buffer] ${port}_tree_root_buffer]
   set root_net [odb::dbNet_create $block ${port}_tree_root]
   [$root findITerm A] connect $port_net
   [$root findITerm X] connect $root_net
@@ -180,6 +181,9 @@ foreach {key buffers} [array get scan_tree_levels] {
   }
 }
 puts "scan tree: buffers [join [lmap {master count} $sized {list $count $master}] {, }]"
+
+# supplies, before the hold, since global_connect passes over do-not-touch cells
+global_connect
 
 # the trees are built here on placed cells, and later repairs leave them alone
 foreach port {scan_en scan_mode} {

@@ -100,6 +100,9 @@ set route_end_iteration 64
 # timing ECO on the routed database, judged on extracted wires
 # the extraction here read setup 0.09 ns better and hold 0.04 ns worse than sign-off's on the
 # first full pass, so a round runs until setup has 0.1 ns and hold 0.02 ns in hand
+# the nominal capacitance is scaled at the slow and fast corners as sign-off scales it
+set extraction_scale(slow) 1.12
+set extraction_scale(fast) 0.88
 set eco_rounds 2
 set eco_setup_target 0.1
 set eco_hold_target 0.02
