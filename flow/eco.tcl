@@ -184,8 +184,10 @@ while {[extract "round $round"] && $round < $eco_rounds} {
   # Setup is therefore repaired by sizing and pin swaps alone, hold by buffers next to their
   # loads, and slew and capacitance by sizing up the drivers that the extraction shows over
   upsize_electrical
+  # buffer removal is left out too, since its slew estimate crashes the tool (signal 11 in
+  # Resizer::stitchTrees) on this database
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $repair_passes \
-    -skip_buffering -skip_gate_cloning
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
   upsize_electrical
   # resized cells are unlocked so that a wider master can find room
