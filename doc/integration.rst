@@ -35,8 +35,28 @@ Clocks
 beamformer, which balance their clock trees to this slice's insertion delay. The
 slice's tree is built to a budget of 2.5 ns at the slow corner within a cap of
 3.0 ns, with at most 0.6 ns of skew. The neighbours' trees should be balanced to
-the routed figure, which is entered in the specification, section Results, and
-not to the budget.
+the routed figure below and not to the budget. It is the mean arrival of the
+active clock edge at the 878 port registers of ``clk_sample`` (and the 52 of
+``clk_ref``), as sign-off measured it on the extracted layout of run full_05.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_sample`` (ns)
+     - ``clk_ref`` (ns)
+   * - slow (1.08 V, 125 C)
+     - 2.520
+     - 0.767
+   * - typical (1.20 V, 25 C)
+     - 1.636
+     - 0.494
+   * - fast (1.32 V, -40 C)
+     - 1.152
+     - 0.338
+
+The port registers of ``clk_sample`` lie within 0.285 ns of each other at the
+slow corner.
 
 ``clk_ref`` (20 MHz) is asynchronous to ``clk_sample`` and reaches only the
 epoch capture. In shift mode both clocks run at 40 ns (25 MHz). The roots of both
@@ -96,7 +116,9 @@ The slice has nine chains, chains 0 to 7 on ``clk_sample`` and chain 8 on
 ``clk_ref``, each with a ``scan_in`` and a ``scan_out`` pin. All flops are scan
 flops, the clock gates take ``scan_en`` as their test enable, and
 ``scan_mode`` hands the resets to the tester. In function mode ``scan_en`` and
-``scan_mode`` are held low. The chains need no lockup latch inside the slice. A
+``scan_mode`` are held low. The tester may move them only while both clocks are
+stopped, at least one sample period after the last edge and one before the next
+(specification, section Scan controls). The chains need no lockup latch inside the slice. A
 chip that joins chains of different clock domains or of different slices adds
 lockup latches at the joins. The macros' BIST ports are tied inactive
 inside the slice, so the chip has no BIST access to the twelve SRAMs.
@@ -155,3 +177,5 @@ Left to the chip
 * Distribution of ``tref_epoch`` and ``tref_time``, and a shared epoch
   synchronizer if the slices must be aligned to the sample.
 * The scan controller, the joining of chains, and any SRAM test access.
+* Metal and active fill, and the density rules that need it. The block's GDS
+  holds no fill shapes, and its DRC run does not check density.

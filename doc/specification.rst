@@ -21,8 +21,10 @@ specification.
 The RTL is frozen as of the first full pass to GDS (run full_01), whose reports
 called for no RTL change. The outline is fixed with it: a core of
 2120.64 x 1413.72 um in a die of 2140.80 x 1436.40 um. After the freeze an RTL
-change needs a reason from a report, a review or a failing test. The block is signed off
-at 128 MHz on the layout of run full_04, with no RTL change after the freeze.
+change needs a reason from a report, a review or a failing test. The layout of run
+full_05, built by ``make signoff`` from a clean checkout with no RTL change after the
+freeze, passes sign-off at 128 MHz. Its clock skew over all sinks (0.687 ns) misses the
+0.6 ns limit of section Clocking, so the base is not yet signed off as a whole.
 
 
 Overview
@@ -512,6 +514,31 @@ boundary-queue entries, the staging descriptors and staged coefficient sets, and
 the configuration holding registers. The kit's cells are used only inside the
 wrappers.
 
+Scan controls
+-------------
+
+The tester moves ``scan_en`` and ``scan_mode`` only while both clocks are
+stopped, at least one sample period after the last clock edge and at least one
+sample period before the next. A capture edge can therefore follow the last
+shift edge at the functional rate. Both controls must settle at every sink within
+one sample period of their change at the pin (7.8125 ns, and 7.519 ns at
+133 MHz), counted without the sinks' clock latency. ``scan_mode`` is held for the
+whole test, but is held to the same bound because it selects the resets of every
+flop through the reset bypass.
+
+``scan_en`` reaches the ``SCE`` pin of every scan flop and clock gate, about
+6,100 sinks. The flow builds its distribution in the placement repair stage,
+before the clock tree, as a buffered tree at the library's fanout limit of 8.
+The root buffer sits beside the south pin. Each level splits its sinks by place
+into groups of equal count, halving along the longer side, and puts one buffer
+at the centre of each group (moved out of a macro's keep-out where the centre
+falls inside one). Five levels of buffers cover the sinks. Each buffer is then
+sized from the leaves up to the smallest of ``sg13g2_buf_2`` to ``sg13g2_buf_16``
+whose output and load pins stay under 0.3 ns of slew. The tree's cells and nets
+are marked do-not-touch, so the later repairs and the timing ECO leave them as
+built. ``scan_mode`` drives two reset-bypass multiplexers and gets a root buffer
+only.
+
 
 Floorplan
 =========
@@ -520,6 +547,13 @@ The outline is fixed at RTL freeze from the first synthesis and does not change
 afterwards, because macros, pins, grid and outline are frozen for the ECO. The
 figures below are the first estimate, and the measured outline is entered in
 section Results.
+
+The flow takes the die of 2140.80 x 1436.40 um as a fixed input. It was derived
+once from the scan netlist of run full_01 at 53% utilization and 1.5:1, with the
+core width rounded to the 0.48 um site and its height to the 3.78 um row, and a
+margin of 10.08 um (x) and 11.34 um (y) to the die edge. A later netlist is
+placed in the same outline, and the utilization check reports the netlist's
+utilization in it and fails when that moves more than one point from 53%.
 
 Outline
 -------
@@ -673,6 +707,13 @@ fixed in the scripts, and insertion and skew are measured on the routed design
 by the project's clock check. The ``clk_ref`` tree is small and is held only to the
 sign-off limits.
 
+The tree builder splits a gated tree's sinks into halves by count, so one leaf
+can take registers hundreds of microns apart. The flow therefore shares each
+gated tree's registers out again among its leaf buffers by place, at most eight a
+leaf, and moves each leaf buffer to the centre of its registers. A cluster goes to
+the free leaf whose parent buffer is nearest, and the clusters farthest from any
+parent choose first, so that no cluster is left hanging far from its parent.
+
 
 Power grid
 ==========
@@ -709,6 +750,10 @@ at the fast corner for hold, with extracted parasitics.
    * - crossings ``clk_ref`` to ``clk_sample``
      - ``set_max_delay -ignore_clock_latency`` at one sample period, with
        ``set_false_path -hold``
+   * - ``scan_en`` and ``scan_mode`` (flow only)
+     - ``set_max_delay -ignore_clock_latency`` at one sample period from the
+       pins, with input delays of 0 (max) and one sample period (min), as in
+       section Scan controls. Sign-off holds both pins by case analysis.
 
 Port budgets
 ------------
@@ -863,40 +908,48 @@ estimates.
      - place_03, floorplan check
    * - ``clk_sample`` insertion delay, slow corner
      - 2.5 ns budget, at most 3.0 ns
-     - 2.797 ns routed and extracted (2.499 ns mean)
-     - full_04, clock check
+     - 2.942 ns routed and extracted (2.546 ns mean)
+     - full_05, clock check
    * - ``clk_sample`` skew, slow corner
      - 0.45 ns aim, at most 0.6 ns
-     - 0.558 ns over all 6,008 sinks, routed and extracted
-     - full_04, clock check
+     - 0.687 ns over all 6,008 sinks, routed and extracted (missed)
+     - full_05, clock check
+   * - ``scan_en`` settling, slow corner
+     - one sample period
+     - 2.828 ns (+4.462 ns of slack); ``scan_mode`` 4.498 ns through the reset tree
+     - full_05, scan control check
    * - setup slack of the SRAM read paths, 7.8125 ns
      - about 1.5 ns
-     - +0.082 ns: the delay-line macro read into the FIR tap registers is the worst path
-     - full_04, sign-off
+     - +0.200 ns: the delay-line macro read into the FIR tap registers is the worst path
+     - full_05, sign-off
    * - setup slack, routed, 7.8125 ns and 7.519 ns
      - 0 ns or better
-     - +0.082 ns at 7.8125 ns; 7.519 ns not run
-     - full_04, sign-off
+     - +0.200 ns at 7.8125 ns; 7.519 ns not run
+     - full_05, sign-off
    * - hold slack, routed, slow and fast corners
      - 0 ns or better
-     - +0.222 ns slow, +0.166 ns typical, +0.029 ns fast
-     - full_04, sign-off
+     - +0.277 ns slow, +0.172 ns typical, +0.080 ns fast
+     - full_05, sign-off
    * - static IR drop, VDD and VSS
      - at most 3%
-     - 0.083% (1.00 mV) at 75.50 mW
-     - full_04, sign-off
+     - 0.090% (1.08 mV) at 75.33 mW
+     - full_05, sign-off
+   * - die area
+     - at most 3,075,050 um²
+     - 3,075,045 um²
+     - full_05, sign-off
    * - scan chain lengths, chains 0 to 8
      -
      - 8 x 749 on ``clk_sample``, 54 on ``clk_ref``
-     - full_04, scan shift check
+     - full_05, scan shift check
    * - throughput, samples per cycle per path
      - 1.0
      - 1.0
-     - full_04, sign-off bench (+test=workload)
+     - full_05, sign-off bench (+test=workload)
    * - latency at D = 0, cycles
      - 8, at most 11
      - 8
-     - full_04, sign-off bench (+test=workload)
+     - full_05, sign-off bench (+test=workload)
    * - instances touched by the 133 MHz ECO
      - at most 3%
      -

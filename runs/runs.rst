@@ -82,11 +82,40 @@ macros and the tie cells.
      - 0 (router and kit deck)
      - 1757945
      - 43774
+   * - full_05a
+     - GDS, sign-off FAIL (names, supplies, two opens)
+     - 0.114
+     - 0.000
+     - 0.051
+     - 0
+     - 3 (kit deck, M4.d at the opens)
+     - 1759853
+     - not read
+   * - full_05b
+     - ECO round 2, tool crash
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - not read
+     - not read
+   * - full_05
+     - GDS, sign-off, SIGNOFF PASS; clock skew own check failed
+     - 0.200
+     - 0.000
+     - 0.080
+     - 0
+     - 0 (router and kit deck)
+     - 1760233
+     - 43688
 
 The records are ``synth_01.rst`` (cell count against TAPS), ``place_01.rst``,
 ``place_02.rst``, ``place_03.rst``, ``full_01.rst``, ``cts_02.rst`` (tree changes judged
 at global route), ``full_02.rst`` (full_02 and full_03: the reworked tree and the ECO
-stage) and ``full_04.rst`` (the signed-off pass from a clean checkout). The rows of the
-full runs hold sign-off's figures of the extracted layout (slow corner setup, worst hold of
-any corner), and their cell count is sign-off's placed cells (no fill or tap cells).
-``signoff.csv`` is written by ``signoff run --record`` and holds the figures of full_04.
+stage), ``full_04.rst`` (the signed-off pass from a clean checkout), ``full_05.rst``
+(fixed outline, scan-enable tree, and the clean ``make signoff``, with full_05a and
+full_05b on the way), ``mutants_01.rst`` and ``mutants_02.rst``. The rows of the full runs
+hold sign-off's figures of the extracted layout (slow corner setup, worst hold of any
+corner), and their cell count is sign-off's placed cells (no fill or tap cells).
+``signoff.csv`` is written by ``signoff run --record`` and holds the figures of full_05.

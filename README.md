@@ -9,9 +9,9 @@ A hop plan, loaded through an in-band configuration stream, is started on the on
 epoch. The block holds about 32,000 cells and 12 SRAM macros, and is signed off at
 128 MHz, with a timing ECO to 133 MHz on the routed database.
 
-![layout of bhs_slice, run full_04](runs/final_layout.png)
+![layout of bhs_slice, run full_05](runs/final_layout.png)
 
-Final layout (run full_04): the four lanes with their delay-line and coefficient macros,
+Final layout (run full_05): the four lanes with their delay-line and coefficient macros,
 path 0 to the north, the plan macros in the south band, the clock trunk up the middle
 channel and the TopMetal1 supply straps.
 
@@ -19,25 +19,27 @@ channel and the TopMetal1 supply straps.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sample clock at netlist freeze | 128 MHz (7.8125 ns), slow corner with OCV | setup slack +0.082 ns | full_04, sign-off |
-| hold, every corner | no violation | +0.029 ns (fast), +0.222 ns (slow) | full_04, sign-off |
+| sample clock at netlist freeze | 128 MHz (7.8125 ns), slow corner with OCV | setup slack +0.200 ns | full_05, sign-off |
+| hold, every corner | no violation | +0.080 ns (fast), +0.277 ns (slow) | full_05, sign-off |
 | sample clock after ECO | 133 MHz (7.519 ns) | not started | |
-| clock insertion, slow corner | 3.0 ns or less | 2.797 ns | full_04, clock check |
-| clock skew, slow corner | 0.6 ns or less | 0.558 ns | full_04, clock check |
-| cells | about 32,000 (TAPS 3 to 5) | 31,942 logic cells at TAPS = 4 | full_04, sign-off |
-| SRAMs | 12 | 12 | full_04 |
-| utilization | 53% at the floorplan | 53.00% at the floorplan, 58.64% final | full_04, utilization check |
-| throughput | 1 sample per cycle per path | 1.0 | full_04, sign-off bench |
-| latency | 11 + D cycles or fewer | 8 + D | full_04, sign-off bench |
-| power | | 75.50 mW on the workload run | full_04, sign-off |
-| static IR drop | 3% per rail | 0.083% (1.00 mV) | full_04, sign-off |
-| DRC, LVS | clean, no waiver | both clean with the kit's decks; density not checked | full_04, sign-off |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | full_04 |
+| clock insertion, slow corner | 3.0 ns or less | 2.942 ns | full_05, clock check |
+| clock skew, slow corner | 0.6 ns or less | **0.687 ns, missed** | full_05, clock check |
+| outline | die at most 3,075,050 um2 (2140.80 x 1436.40 um) | 3,075,045 um2 | full_05, sign-off |
+| cells | about 32,000 (TAPS 3 to 5) | 31,942 logic cells at TAPS = 4 | full_05, sign-off |
+| SRAMs | 12 | 12 | full_05 |
+| utilization | 53% at the floorplan | 53.00% at the floorplan, 58.71% final | full_05, utilization check |
+| scan_en settling | one sample period | 2.828 ns | full_05, scan control check |
+| throughput | 1 sample per cycle per path | 1.0 | full_05, sign-off bench |
+| latency | 11 + D cycles or fewer | 8 + D | full_05, sign-off bench |
+| power | | 75.33 mW on the workload run | full_05, sign-off |
+| static IR drop | 3% per rail | 0.090% (1.08 mV) | full_05, sign-off |
+| DRC, LVS | clean, no waiver | both clean with the kit's decks; density not checked | full_05, sign-off |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | full_05 |
 
-Figures come from run full_04 (`runs/full_04.rst`): the flow built by `make signoff` in a
-clean clone of commit 24c3d65, and sign-off with `--record` and the own checks run on it at
-commit f1d44af, which changes no flow script or constraint. `runs/signoff.csv` holds its
-recorded figures. This is a single flat level, so flat timing is sign-off's own timing.
+Figures come from run full_05 (`runs/full_05.rst`): one `make signoff` in a fresh clone of
+commit 21a1571 with an empty `build/`, which built the flow, ran `signoff run --record` and
+then `make own-checks`. `runs/signoff.csv` holds its recorded figures. This is a single
+flat level, so flat timing is sign-off's own timing.
 
 ## What is closed and what is open
 
@@ -45,16 +47,18 @@ Closed: the specification and interface (`doc/`), the RTL at full size (frozen a
 full_01), the reference model and its generated cases, the self-checking testbench
 (eight runs, passing on the RTL and on both netlists), coverage and mutants in CI,
 constraints for the `func` and `shift` modes, and the flow from synthesis through a timing
-ECO on the routed database to GDS. The block is signed off at 128 MHz: `signoff run` gives
-SIGNOFF PASS on full_04 with every check run in both modes at the slow, typical and fast
-corners, and `signoff/pending` is empty. The project's own scan shift, four-state reset,
-clock insertion and skew, utilization and TopMetal2 checks pass.
+ECO on the routed database to GDS, in a fixed outline. `signoff run` gives SIGNOFF PASS on
+full_05 with every check run in both modes at the slow, typical and fast corners, the lock
+and the outline goal included. The project's own scan shift, four-state reset, scan
+control settling, utilization and TopMetal2 checks pass.
 
-Open: the 133 MHz ECO has not started. The fast-corner hold margin is thin (+0.029 ns).
-The flow's own budget for `scan_en` and `scan_mode` to settle within one sample period,
-which sign-off does not time (its modes hold both pins by case analysis), is missed by
-0.388 ns on the flow's extraction. Three mutants survive and are argued in
-`runs/mutants_01.rst` to have no effect at the ports. DRC does not check density.
+Open: the base is not signed off as a whole, because the own clock check measures 0.687 ns
+of skew at the slow corner against 0.6 ns (`signoff/pending`). A register-tree branch whose
+buffers sit below the lane 3 delay-line macro while their leaves lie above it arrives late,
+and one register left on a branch net arrives early. The 133 MHz ECO has not started. Three
+mutants of the first draw survive and are argued in `runs/mutants_01.rst` to have no effect
+at the ports; the second draw's one survivor is caught by a new case (`runs/mutants_02.rst`).
+DRC does not check density, and fill is left to the chip.
 
 ## Tools
 
