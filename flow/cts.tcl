@@ -216,7 +216,25 @@ detailed_placement
 proc is_clock_buffer {inst} {
   return [string match sg13g2_buf_* [[$inst getMaster] getName]]
 }
+proc leaves_below {buffer} {
+  set found {}
+  set children {}
+  foreach load [[[$buffer findITerm X] getNet] getITerms] {
+    if {[$load isInputSignal] && [is_clock_buffer [$load getInst]]} {
+      lappend children [$load getInst]
+    }
+  }
+  if {[llength $children] == 0} {
+    return [list $buffer]
+  }
+  foreach child $children {
+    lappend found {*}[leaves_below $child]
+  }
+  return $found
+}
+
 set moved_sinks 0
+set added_leaves 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -237,20 +255,16 @@ foreach net [$block getNets] {
   if {[llength $buffers] == 0 || [llength $registers] == 0} {
     continue
   }
+  # where every leaf right below is full, the register goes to a leaf further down
+  set candidates [lmap buffer $buffers {leaves_below $buffer}]
   foreach iterm $registers {
     lassign [[$iterm getInst] getLocation] x y
     set best ""
     set distance Inf
-    foreach buffer $buffers {
+    foreach buffer [concat {*}$candidates] {
       set leaf [[$buffer findITerm X] getNet]
       set loads [expr {[llength [$leaf getITerms]] - 1}]
-      set leaf_has_buffers 0
-      foreach load [$leaf getITerms] {
-        if {[$load isInputSignal] && [is_clock_buffer [$load getInst]]} {
-          set leaf_has_buffers 1
-        }
-      }
-      if {$leaf_has_buffers || $loads >= $tree_cluster_size} {
+      if {$loads >= $tree_cluster_size} {
         continue
       }
       lassign [$buffer getLocation] bx by
@@ -259,14 +273,93 @@ foreach net [$block getNets] {
         set best $leaf
       }
     }
-    if {$best ne ""} {
-      $iterm disconnect
-      $iterm connect $best
-      incr moved_sinks
+    if {$best eq ""} {
+      # every leaf below is full, so the register gets a leaf of its own, a copy of the
+      # nearest leaf on the same input net, which keeps it at the leaves' depth
+      set nearest ""
+      set distance Inf
+      foreach buffer [concat {*}$candidates] {
+        lassign [$buffer getLocation] bx by
+        if {abs($bx - $x) + abs($by - $y) < $distance} {
+          set distance [expr {abs($bx - $x) + abs($by - $y)}]
+          set nearest $buffer
+        }
+      }
+      set leaf_buffer [odb::dbInst_create $block [$nearest getMaster] clock_register_buffer_$added_leaves]
+      $leaf_buffer setLocation $x $y
+      $leaf_buffer setPlacementStatus PLACED
+      set best [odb::dbNet_create $block clock_register_$added_leaves]
+      $best setSigType CLOCK
+      [$leaf_buffer findITerm A] connect [[$nearest findITerm A] getNet]
+      [$leaf_buffer findITerm X] connect $best
+      incr added_leaves
     }
+    $iterm disconnect
+    $iterm connect $best
+    incr moved_sinks
   }
 }
-puts "cts: $moved_sinks registers moved from branch nets to leaf buffers"
+global_connect
+puts "cts: $moved_sinks registers moved from branch nets to leaf buffers, $added_leaves of them on leaves of their own"
+
+# the last branch level of the register tree moves to the centre of its leaves
+# the tree builder places it at a branch point that can lie across a lane's delay-line macro
+# from all of its leaves, and the clock wires, which cannot cross the macro on Metal4, then
+# go round it once for every leaf; after routing one such branch arrived 0.3 ns late
+set keepouts {}
+set halo [ord::microns_to_dbu [expr {$macro_halo + 1.0}]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+proc free_place {x y} {
+  foreach box $::keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set choices [lsort -integer -index 0 [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]]
+      return [lrange [lindex $choices 0] 1 2]
+    }
+  }
+  return [list $x $y]
+}
+set relocated 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || ![ungated [[$inst findITerm A] getNet]]} {
+    continue
+  }
+  set children [leaves_below $inst]
+  if {[llength $children] < 2 || $inst in $children} {
+    continue
+  }
+  set direct 1
+  foreach child $children {
+    if {[net_driver [[$child findITerm A] getNet]] ne $inst} {
+      set direct 0
+    }
+  }
+  if {!$direct} {
+    continue
+  }
+  set sx 0
+  set sy 0
+  foreach child $children {
+    lassign [$child getLocation] cx cy
+    incr sx $cx
+    incr sy $cy
+  }
+  lassign [free_place [expr {$sx / [llength $children]}] [expr {$sy / [llength $children]}]] x y
+  lassign [$inst getLocation] old_x old_y
+  if {abs($x - $old_x) + abs($y - $old_y) > [ord::microns_to_dbu $tree_cluster_diameter]} {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr relocated
+  }
+}
+puts "cts: $relocated last-level branch buffers moved to the centre of their leaves"
 
 # leaves of the gated trees clustered again by place
 # the tree builder splits a gated tree's sink region into halves by count, so one leaf can take
