@@ -116,16 +116,25 @@ proc upsize_electrical {} {
       }
     }
   }
-  set resized 0
+  # a slew miss at an input is its driver's, and each driver is taken once
+  set drivers {}
   dict for {name ratio} $misses {
     set pin [get_pins $name]
     if {[get_property $pin direction] ne "output"} {
-      # a slew miss at an input is its driver's
       set pin [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
       if {$pin eq ""} {
         continue
       }
     }
+    set key [get_full_name $pin]
+    if {![dict exists $drivers $key] || [dict get $drivers $key] < $ratio} {
+      dict set drivers $key $ratio
+    }
+  }
+  set resized 0
+  set buffered 0
+  dict for {name ratio} $drivers {
+    set pin [get_pins $name]
     set inst [get_cells -of_objects $pin]
     set cell [get_property $inst ref_name]
     if {![regexp {^(sg13g2_[a-z0-9]+?)_(\d+)$} $cell -> family strength]} {
@@ -154,9 +163,20 @@ proc upsize_electrical {} {
       $db_inst setDoNotTouch $held
       puts "eco: [get_full_name $inst] $cell to $choice"
       incr resized
+    } elseif {[[[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]] isDoNotTouch]} {
+      puts "eco: [get_full_name $inst] $cell drives a held scan-tree net and has no stronger size"
+    } else {
+      # no stronger cell of the family, so a buffer beside the driver takes over its wire
+      set db_inst [[ord::get_db_block] findInst [get_full_name $inst]]
+      lassign [$db_inst getLocation] x y
+      insert_buffer -buffer_cell [lindex [get_lib_cells */$::eco_wire_buffer] 0] -net [get_nets -of_objects $pin] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_wire_buffer_ -net_name eco_wire_net_
+      puts "eco: [get_full_name $inst] $cell keeps its size, a $::eco_wire_buffer drives its wire"
+      incr buffered
     }
   }
-  puts "eco: [dict size $misses] pins over their slew or capacitance limit, $resized drivers sized up"
+  puts "eco: [dict size $misses] pins over their slew or capacitance limit, $resized drivers sized up, $buffered buffered"
 }
 set ::dont_use_set {}
 foreach cell $dont_use_cells {

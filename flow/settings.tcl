@@ -103,6 +103,7 @@ set route_end_iteration 64
 # the nominal capacitance is scaled at the slow and fast corners as sign-off scales it
 set extraction_scale(slow) 1.12
 set extraction_scale(fast) 0.88
+set eco_wire_buffer sg13g2_buf_4
 set eco_rounds 2
 set eco_setup_target 0.1
 set eco_hold_target 0.02
