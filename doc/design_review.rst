@@ -139,8 +139,8 @@ their fixes replaced parts of the first.
        base, and the flow repairs hold with margin.
      - sign-off run full_04 (hold at every corner): 2,076 hold cells at the tree
        and 295 cells in the routed-database ECO; +0.029 ns at the fast corner,
-       +0.222 ns at the slow corner (full_01 was -0.187 ns); +0.080 ns at the
-       fast corner on full_05
+       +0.222 ns at the slow corner (full_01 was -0.187 ns); +0.064 ns at the
+       fast corner on full_06
    * - R15
      - The plan clocked the SRAMs 0.3 ns early, but trial trees spread the
        register arrivals alone by 0.55 to 0.92 ns, so the offset broke the
@@ -153,8 +153,9 @@ their fixes replaced parts of the first.
      - clock check on run full_04: 2.797 ns insertion and 0.558 ns skew at the
        slow corner after extraction, with the SRAM clock pins on the register
        tree and the gated leaves clustered by place (full_01 was 3.289 and
-       1.063 ns). Open on full_05: 2.942 ns and 0.687 ns, from one branch
-       routed round a delay-line macro
+       1.063 ns). full_05 read 0.687 ns of skew, from one branch routed round
+       a delay-line macro; full_06 reads 2.933 ns and 0.576 ns with the last
+       branch level kept beside its leaves
    * - R16
      - The 53% utilization and the 0.64 mm² of cells were not tied to one
        netlist. After tree and repair growth the same cells take 0.74 to
@@ -163,7 +164,7 @@ their fixes replaced parts of the first.
      - The 53% counts macros and cells at the floorplan after scan replacement,
        and the estimates per ``TAPS`` are written down. The outline derived from
        it is fixed in the flow's settings.
-     - floorplan and utilization checks (53.00% on full_05; the ``TAPS`` = 5
+     - floorplan and utilization checks (53.00% on full_06; the ``TAPS`` = 5
        netlist gives 58.56% in the same outline and fails both)
    * - S1
      - All slices end a dwell at cycle 100, and slice X sees the epoch at 100

@@ -37,7 +37,7 @@ slice's tree is built to a budget of 2.5 ns at the slow corner within a cap of
 3.0 ns, with at most 0.6 ns of skew. The neighbours' trees should be balanced to
 the routed figure below and not to the budget. It is the mean arrival of the
 active clock edge at the 878 port registers of ``clk_sample`` (and the 52 of
-``clk_ref``), as sign-off measured it on the extracted layout of run full_05.
+``clk_ref``), as sign-off measured it on the extracted layout of run full_06.
 
 .. list-table::
    :header-rows: 1
@@ -46,16 +46,16 @@ active clock edge at the 878 port registers of ``clk_sample`` (and the 52 of
      - ``clk_sample`` (ns)
      - ``clk_ref`` (ns)
    * - slow (1.08 V, 125 C)
-     - 2.520
-     - 0.767
+     - 2.517
+     - 0.772
    * - typical (1.20 V, 25 C)
-     - 1.636
-     - 0.494
+     - 1.633
+     - 0.497
    * - fast (1.32 V, -40 C)
-     - 1.152
-     - 0.338
+     - 1.148
+     - 0.339
 
-The port registers of ``clk_sample`` lie within 0.285 ns of each other at the
+The port registers of ``clk_sample`` lie within 0.179 ns of each other at the
 slow corner.
 
 ``clk_ref`` (20 MHz) is asynchronous to ``clk_sample`` and reaches only the

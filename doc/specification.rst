@@ -21,10 +21,9 @@ specification.
 The RTL is frozen as of the first full pass to GDS (run full_01), whose reports
 called for no RTL change. The outline is fixed with it: a core of
 2120.64 x 1413.72 um in a die of 2140.80 x 1436.40 um. After the freeze an RTL
-change needs a reason from a report, a review or a failing test. The layout of run
-full_05, built by ``make signoff`` from a clean checkout with no RTL change after the
-freeze, passes sign-off at 128 MHz. Its clock skew over all sinks (0.687 ns) misses the
-0.6 ns limit of section Clocking, so the base is not yet signed off as a whole.
+change needs a reason from a report, a review or a failing test. The block is signed off
+at 128 MHz on the layout of run full_06, built by ``make signoff`` from a clean checkout
+with no RTL change after the freeze.
 
 
 Overview
@@ -714,6 +713,16 @@ leaf, and moves each leaf buffer to the centre of its registers. A cluster goes 
 the free leaf whose parent buffer is nearest, and the clusters farthest from any
 parent choose first, so that no cluster is left hanging far from its parent.
 
+Two more steps keep the register tree's sinks at one depth and its last wires
+short. A register that the tree builder left on a branch net moves to the nearest
+leaf below with room, or, where every leaf there is full, gets a leaf buffer of its
+own, a copy of the nearest leaf on that leaf's input net. A last-level branch
+buffer that lies more than 60 um from the centre of its leaves moves there (or to
+the nearest free edge of a macro's keep-out). The tree builder places such a
+buffer at a branch point that can lie across a lane's delay-line macro from its
+leaves, and clock wires cannot cross the macro on Metal4, so each leaf wire went
+round it.
+
 
 Power grid
 ==========
@@ -908,48 +917,48 @@ estimates.
      - place_03, floorplan check
    * - ``clk_sample`` insertion delay, slow corner
      - 2.5 ns budget, at most 3.0 ns
-     - 2.942 ns routed and extracted (2.546 ns mean)
-     - full_05, clock check
+     - 2.933 ns routed and extracted (2.543 ns mean)
+     - full_06, clock check
    * - ``clk_sample`` skew, slow corner
      - 0.45 ns aim, at most 0.6 ns
-     - 0.687 ns over all 6,008 sinks, routed and extracted (missed)
-     - full_05, clock check
+     - 0.576 ns over all sinks, routed and extracted
+     - full_06, clock check
    * - ``scan_en`` settling, slow corner
      - one sample period
-     - 2.828 ns (+4.462 ns of slack); ``scan_mode`` 4.498 ns through the reset tree
-     - full_05, scan control check
+     - 2.676 ns (+4.621 ns of slack); ``scan_mode`` 4.319 ns through the reset tree
+     - full_06, scan control check
    * - setup slack of the SRAM read paths, 7.8125 ns
      - about 1.5 ns
-     - +0.200 ns: the delay-line macro read into the FIR tap registers is the worst path
-     - full_05, sign-off
+     - +0.212 ns: the delay-line macro read into the FIR tap registers is the worst path
+     - full_06, sign-off
    * - setup slack, routed, 7.8125 ns and 7.519 ns
      - 0 ns or better
-     - +0.200 ns at 7.8125 ns; 7.519 ns not run
-     - full_05, sign-off
+     - +0.212 ns at 7.8125 ns; 7.519 ns not run
+     - full_06, sign-off
    * - hold slack, routed, slow and fast corners
      - 0 ns or better
-     - +0.277 ns slow, +0.172 ns typical, +0.080 ns fast
-     - full_05, sign-off
+     - +0.308 ns slow, +0.169 ns typical, +0.064 ns fast
+     - full_06, sign-off
    * - static IR drop, VDD and VSS
      - at most 3%
-     - 0.090% (1.08 mV) at 75.33 mW
-     - full_05, sign-off
+     - 0.091% (1.09 mV) at 75.36 mW
+     - full_06, sign-off
    * - die area
      - at most 3,075,050 um²
      - 3,075,045 um²
-     - full_05, sign-off
+     - full_06, sign-off
    * - scan chain lengths, chains 0 to 8
      -
      - 8 x 749 on ``clk_sample``, 54 on ``clk_ref``
-     - full_05, scan shift check
+     - full_06, scan shift check
    * - throughput, samples per cycle per path
      - 1.0
      - 1.0
-     - full_05, sign-off bench (+test=workload)
+     - full_06, sign-off bench (+test=workload)
    * - latency at D = 0, cycles
      - 8, at most 11
      - 8
-     - full_05, sign-off bench (+test=workload)
+     - full_06, sign-off bench (+test=workload)
    * - instances touched by the 133 MHz ECO
      - at most 3%
      -

@@ -221,7 +221,7 @@ Not run or open
   latest sinks (2.942 ns) hang on a register-tree branch whose buffers the tree builder
   placed below the lane 3 delay-line macro while their leaves lie above it, so every leaf
   wire goes round the 703 um macro. The earliest sink (2.255 ns, ``lanes[2].lane.u_fir.out_bank[7]``)
-  is a register on a branch net whose leaves were all full. Both are listed in
-  ``signoff/pending``.
+  is a register on a branch net whose leaves were all full. The miss was listed in
+  ``signoff/pending`` and is answered by run full_06.
 - Fill and density are not checked, as before. They are left to the chip.
 - The 133 MHz revision was not run.

@@ -2,16 +2,16 @@ name,figure,value
 bhs_slice,bench_cycles,10276
 bhs_slice,bench_latency_cycles,8
 bhs_slice,bench_samples_per_cycle,1
-bhs_slice,cell_area_um2,804490
+bhs_slice,cell_area_um2,802651
 bhs_slice,core_area_um2,2.99799e+06
 bhs_slice,die_area_um2,3.07505e+06
-bhs_slice,excepted_endpoints,11468
+bhs_slice,excepted_endpoints,11464
 bhs_slice,exceptions,7
-bhs_slice,hold_slack_ns,0.079647
+bhs_slice,hold_slack_ns,0.063751
 bhs_slice,max_delays_ns,7.8125
 bhs_slice,period_ns,7.8125
-bhs_slice,power_mw,75.3271
-bhs_slice,setup_slack_ns,0.200125
+bhs_slice,power_mw,75.3637
+bhs_slice,setup_slack_ns,0.211708
 bhs_slice,synth_cells,31942
-bhs_slice,timed_endpoints,37160
-bhs_slice,wire_length_um,2.583e+06
+bhs_slice,timed_endpoints,37158
+bhs_slice,wire_length_um,2.58091e+06

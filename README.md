@@ -9,9 +9,9 @@ A hop plan, loaded through an in-band configuration stream, is started on the on
 epoch. The block holds about 32,000 cells and 12 SRAM macros, and is signed off at
 128 MHz, with a timing ECO to 133 MHz on the routed database.
 
-![layout of bhs_slice, run full_05](runs/final_layout.png)
+![layout of bhs_slice, run full_06](runs/final_layout.png)
 
-Final layout (run full_05): the four lanes with their delay-line and coefficient macros,
+Final layout (run full_06): the four lanes with their delay-line and coefficient macros,
 path 0 to the north, the plan macros in the south band, the clock trunk up the middle
 channel and the TopMetal1 supply straps.
 
@@ -19,27 +19,27 @@ channel and the TopMetal1 supply straps.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sample clock at netlist freeze | 128 MHz (7.8125 ns), slow corner with OCV | setup slack +0.200 ns | full_05, sign-off |
-| hold, every corner | no violation | +0.080 ns (fast), +0.277 ns (slow) | full_05, sign-off |
+| sample clock at netlist freeze | 128 MHz (7.8125 ns), slow corner with OCV | setup slack +0.212 ns | full_06, sign-off |
+| hold, every corner | no violation | +0.064 ns (fast), +0.308 ns (slow) | full_06, sign-off |
 | sample clock after ECO | 133 MHz (7.519 ns) | not started | |
-| clock insertion, slow corner | 3.0 ns or less | 2.942 ns | full_05, clock check |
-| clock skew, slow corner | 0.6 ns or less | **0.687 ns, missed** | full_05, clock check |
-| outline | die at most 3,075,050 um2 (2140.80 x 1436.40 um) | 3,075,045 um2 | full_05, sign-off |
-| cells | about 32,000 (TAPS 3 to 5) | 31,942 logic cells at TAPS = 4 | full_05, sign-off |
-| SRAMs | 12 | 12 | full_05 |
-| utilization | 53% at the floorplan | 53.00% at the floorplan, 58.71% final | full_05, utilization check |
-| scan_en settling | one sample period | 2.828 ns | full_05, scan control check |
-| throughput | 1 sample per cycle per path | 1.0 | full_05, sign-off bench |
-| latency | 11 + D cycles or fewer | 8 + D | full_05, sign-off bench |
-| power | | 75.33 mW on the workload run | full_05, sign-off |
-| static IR drop | 3% per rail | 0.090% (1.08 mV) | full_05, sign-off |
-| DRC, LVS | clean, no waiver | both clean with the kit's decks; density not checked | full_05, sign-off |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | full_05 |
+| clock insertion, slow corner | 3.0 ns or less | 2.933 ns | full_06, clock check |
+| clock skew, slow corner | 0.6 ns or less | 0.576 ns | full_06, clock check |
+| outline | die at most 3,075,050 um2 (2140.80 x 1436.40 um) | 3,075,045 um2 | full_06, sign-off |
+| cells | about 32,000 (TAPS 3 to 5) | 31,942 logic cells at TAPS = 4 | full_06, sign-off |
+| SRAMs | 12 | 12 | full_06 |
+| utilization | 53% at the floorplan | 53.00% at the floorplan, 58.65% final | full_06, utilization check |
+| scan_en settling | one sample period | 2.676 ns | full_06, scan control check |
+| throughput | 1 sample per cycle per path | 1.0 | full_06, sign-off bench |
+| latency | 11 + D cycles or fewer | 8 + D | full_06, sign-off bench |
+| power | | 75.36 mW on the workload run | full_06, sign-off |
+| static IR drop | 3% per rail | 0.091% (1.09 mV) | full_06, sign-off |
+| DRC, LVS | clean, no waiver | both clean with the kit's decks; density not checked | full_06, sign-off |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | full_06 |
 
-Figures come from run full_05 (`runs/full_05.rst`): one `make signoff` in a fresh clone of
-commit 21a1571 with an empty `build/`, which built the flow, ran `signoff run --record` and
-then `make own-checks`. `runs/signoff.csv` holds its recorded figures. This is a single
-flat level, so flat timing is sign-off's own timing.
+Figures come from run full_06 (`runs/full_06.rst`): one `make signoff` in a fresh clone of
+commit bba17ba with an empty `build/`, which built the flow, ran `signoff run --record`,
+then `make own-checks`, and ended with status 0. `runs/signoff.csv` holds its recorded
+figures. This is a single flat level, so flat timing is sign-off's own timing.
 
 ## What is closed and what is open
 
@@ -47,18 +47,17 @@ Closed: the specification and interface (`doc/`), the RTL at full size (frozen a
 full_01), the reference model and its generated cases, the self-checking testbench
 (eight runs, passing on the RTL and on both netlists), coverage and mutants in CI,
 constraints for the `func` and `shift` modes, and the flow from synthesis through a timing
-ECO on the routed database to GDS, in a fixed outline. `signoff run` gives SIGNOFF PASS on
-full_05 with every check run in both modes at the slow, typical and fast corners, the lock
-and the outline goal included. The project's own scan shift, four-state reset, scan
+ECO on the routed database to GDS, in a fixed outline. The base is signed off at 128 MHz:
+`signoff run` gives SIGNOFF PASS on full_06 with every check run in both modes at the slow,
+typical and fast corners, the lock and the outline goal included, `signoff/pending` is
+empty, and the project's own scan shift, four-state reset, clock insertion and skew, scan
 control settling, utilization and TopMetal2 checks pass.
 
-Open: the base is not signed off as a whole, because the own clock check measures 0.687 ns
-of skew at the slow corner against 0.6 ns (`signoff/pending`). A register-tree branch whose
-buffers sit below the lane 3 delay-line macro while their leaves lie above it arrives late,
-and one register left on a branch net arrives early. The 133 MHz ECO has not started. Three
-mutants of the first draw survive and are argued in `runs/mutants_01.rst` to have no effect
-at the ports; the second draw's one survivor is caught by a new case (`runs/mutants_02.rst`).
-DRC does not check density, and fill is left to the chip.
+Open: the 133 MHz ECO has not started. The skew margin is thin (0.576 ns against 0.6 ns),
+set by one register-tree leaf below the lane 3 delay-line macro that is driven from above
+it. Three mutants of the first draw survive and are argued in `runs/mutants_01.rst` to have
+no effect at the ports; the second draw's one survivor is caught by a new case
+(`runs/mutants_02.rst`). DRC does not check density, and fill is left to the chip.
 
 ## Tools
 
