@@ -26,8 +26,8 @@ SDC := constraints/bhs_slice.func.sdc constraints/bhs_slice.ports.sdc
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl $(SDC) THREADS=$(THREADS)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place repair cts route eco finish signoff own-checks cases ci ci-function \
-	ci-early ci-flow check-constraints check-floorplan check-floorplan-selftest picture FORCE
+.PHONY: all synth floorplan pdn place repair cts route eco finish eco133 signoff own-checks cases ci ci-function \
+	ci-function-133 ci-early ci-flow check-constraints check-floorplan check-floorplan-selftest picture FORCE
 
 all: repair
 
@@ -124,15 +124,65 @@ $(PNR)/7_final.gds: $(PNR)/7_final.odb $(PNR)/klayout.lyt
 runs/final_layout.png: $(PNR)/7_final.odb
 	cp $(PNR)/7_final.png $@
 
+# 133 MHz revision
+# each round in eco/ reads the routed database of the round before it, the first the signed-off
+# 128 MHz database, and writes its own with fill, DEF and netlist
+ECO133 := $(BUILD)/eco133
+ECO_ROUNDS := $(sort $(patsubst eco/round_%.tcl,%,$(wildcard eco/round_*.tcl)))
+ECO_LAST := $(lastword $(ECO_ROUNDS))
+eco_input = $(if $(filter 1,$(1)),$(PNR)/7_final.odb,$(ECO133)/round_$(shell expr $(1) - 1).odb)
+GDS_ENV = GDS_ALLOW_EMPTY='RM_IHPSG13_[12]P_BITKIT_16x2_(EDGE_TB|CORNER|LE_con_corner|LE_con_edge_lr)$$'
+
+define eco_round
+$(STAMPS)/eco133_round_$(1).sha: $(call eco_input,$(1)) FORCE
+	@$$(STAMP) $$@ eco/round_$(1).tcl eco/common.tcl eco/settings.tcl flow/extract.tcl $$(FLOW_COMMON) $(call eco_input,$(1))
+
+$(ECO133)/round_$(1).odb: $(STAMPS)/eco133_round_$(1).sha
+	@mkdir -p $(ECO133)
+	@echo "openroad: eco/round_$(1).tcl, log in $(ECO133)/round_$(1).log"
+	@start=$$$$(date +%s); \
+	ECO_IN=$(call eco_input,$(1)) ECO_OUT=$$@ $$(OPENROAD) eco/round_$(1).tcl > $(ECO133)/round_$(1).log 2>&1 \
+		|| { tail -20 $(ECO133)/round_$(1).log; exit 1; }; \
+	echo "eco133 round $(1) $$$$(( $$$$(date +%s) - start )) s" | tee $(ECO133)/round_$(1).time
+
+$(ECO133)/round_$(1).gds: $(ECO133)/round_$(1).odb $(ECO133)/klayout.lyt
+	@echo "klayout: $$@, log in $(ECO133)/round_$(1)_gds.log"
+	$$(GDS_ENV) klayout -zz -rd design_name=bhs_slice -rd in_def=$(ECO133)/round_$(1).def -rd in_files="$$(KIT_GDS)" \
+		-rd seal_file= -rd out_file=$$@ -rd tech_file=$(ECO133)/klayout.lyt -rd layer_map=$$(KIT_MAP) \
+		-r $$(FLOW_HOME)/util/def2stream.py > $(ECO133)/round_$(1)_gds.log 2>&1 || { tail -20 $(ECO133)/round_$(1)_gds.log; exit 1; }
+endef
+$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round))))
+
+$(ECO133)/klayout.lyt: $(KIT)/libs.tech/klayout/tech/sg13g2.lyt
+	@mkdir -p $(ECO133)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(KIT_LEFS) --reference-dir $(ECO133) --map-files $(KIT_MAP)
+
+# the last round is the revision's final database and GDS
+$(ECO133)/final.odb: $(ECO133)/round_$(ECO_LAST).odb
+	cp $< $@
+
+$(ECO133)/final.gds: $(ECO133)/round_$(ECO_LAST).gds
+	cp $< $@
+
+eco133: $(ECO133)/final.odb $(ECO133)/final.gds
+
 # the project's own checks beside the sign-off command
 # everything from a clean build, then sign-off and the project's own checks
 # without stamps every stage runs again, so nothing is deleted while another make may read it
+# then every 133 MHz round in order, its sign-off and its own checks
+# SIGNOFF_FLAGS="--record --release" gives the release run
+SIGNOFF_FLAGS ?= --record
 signoff:
 	rm -f $(STAMPS)/*.sha
 	$(MAKE) finish
-	signoff run signoff/bhs_slice.toml --record; verdict=$$?; \
+	signoff run signoff/bhs_slice.toml $(SIGNOFF_FLAGS); verdict=$$?; \
 	$(MAKE) own-checks; checks=$$?; \
-	exit $$(( verdict || checks ))
+	$(MAKE) eco133; eco=$$?; \
+	signoff run signoff/bhs_slice_133.toml $(SIGNOFF_FLAGS); verdict133=$$?; \
+	$(MAKE) own-checks-133; checks133=$$?; \
+	echo "make signoff: 128 MHz sign-off $$verdict, own checks $$checks; 133 MHz ECO $$eco, sign-off $$verdict133, own checks $$checks133"; \
+	exit $$(( verdict || checks || eco || verdict133 || checks133 ))
 
 # placement picture
 picture: $(PNR)/4_repair.odb
@@ -157,7 +207,7 @@ check-floorplan-selftest: $(PNR)/1_floorplan.odb $(PNR)/3_place.odb
 	scripts/check_floorplan_selftest.sh
 
 # continuous integration: through global placement, the constraints and the floorplan check
-ci-flow: place check-constraints check-floorplan check-floorplan-selftest
+ci-flow: place check-constraints check-floorplan check-floorplan-selftest check-pin-order
 
 # test cases
 cases:
@@ -170,11 +220,17 @@ SIGNOFF := signoff run signoff/bhs_slice.toml
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_function
 
+# the 133 MHz revision's testbench on the RTL, with the 7.519 ns cases
+ci-function-133:
+	signoff run signoff/bhs_slice_133.toml --only design,bench --out $(BUILD)/signoff/ci_function_133
+
 ci-early: $(PNR)/3_place.odb
 	$(SIGNOFF) --early $(PNR)/3_place.odb --out $(BUILD)/signoff/ci_early
 
 # continuous integration, as the README gives it
-ci: ci-function ci-flow ci-early
+ci: ci-function ci-function-133 ci-flow ci-early
 
 # the project's own checks
 include scripts/own_checks.mk
+include scripts/eco_checks.mk
+include scripts/views.mk

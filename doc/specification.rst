@@ -933,8 +933,8 @@ estimates.
      - full_06, sign-off
    * - setup slack, routed, 7.8125 ns and 7.519 ns
      - 0 ns or better
-     - +0.212 ns at 7.8125 ns; 7.519 ns not run
-     - full_06, sign-off
+     - +0.212 ns at 7.8125 ns (full_06); +0.062 ns at 7.519 ns after ECO round 1 (eco133_01)
+     - full_06 and eco133_01, sign-off
    * - hold slack, routed, slow and fast corners
      - 0 ns or better
      - +0.308 ns slow, +0.169 ns typical, +0.064 ns fast
@@ -961,5 +961,5 @@ estimates.
      - full_06, sign-off bench (+test=workload)
    * - instances touched by the 133 MHz ECO
      - at most 3%
-     -
-     - ECO sign-off run
+     - 0.140% (61 of 43,567 cells: 14 added, 47 resized, 32 moved, each counted once)
+     - eco133_01, ECO touch check

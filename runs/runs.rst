@@ -118,6 +118,15 @@ macros and the tie cells.
      - 0 (router and kit deck)
      - 1758393
      - 43567
+   * - eco133_01
+     - 133 MHz ECO round 1, GDS, sign-off, SIGNOFF PASS; own checks pass
+     - 0.062
+     - 0.000
+     - 0.070
+     - 0
+     - 0 (router and kit deck)
+     - 1758856
+     - 43581
 
 The records are ``synth_01.rst`` (cell count against TAPS), ``place_01.rst``,
 ``place_02.rst``, ``place_03.rst``, ``full_01.rst``, ``cts_02.rst`` (tree changes judged
@@ -125,7 +134,9 @@ at global route), ``full_02.rst`` (full_02 and full_03: the reworked tree and th
 stage), ``full_04.rst`` (the signed-off pass from a clean checkout), ``full_05.rst``
 (fixed outline, scan-enable tree, and the clean ``make signoff``, with full_05a and
 full_05b on the way), ``full_06.rst`` (the register tree kept beside its leaves, and the
-signed-off base), ``mutants_01.rst`` and ``mutants_02.rst``. The rows of the full runs
+signed-off base), ``eco133_01.rst`` (the 133 MHz revision, ECO round 1),
+``mutants_01.rst`` and ``mutants_02.rst``. The rows of the full runs
 hold sign-off's figures of the extracted layout (slow corner setup, worst hold of any
 corner), and their cell count is sign-off's placed cells (no fill or tap cells).
-``signoff.csv`` is written by ``signoff run --record`` and holds the figures of full_06.
+``signoff.csv`` is written by ``signoff run --record`` and holds the figures of full_06
+(``bhs_slice``) and eco133_01 (``bhs_slice_133``).

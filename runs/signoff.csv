@@ -15,3 +15,19 @@ bhs_slice,setup_slack_ns,0.211708
 bhs_slice,synth_cells,31942
 bhs_slice,timed_endpoints,37158
 bhs_slice,wire_length_um,2.58091e+06
+bhs_slice_133,bench_cycles,10282
+bhs_slice_133,bench_latency_cycles,8
+bhs_slice_133,bench_samples_per_cycle,1
+bhs_slice_133,cell_area_um2,803113
+bhs_slice_133,core_area_um2,2.99799e+06
+bhs_slice_133,die_area_um2,3.07505e+06
+bhs_slice_133,excepted_endpoints,11464
+bhs_slice_133,exceptions,7
+bhs_slice_133,hold_slack_ns,0.069788
+bhs_slice_133,max_delays_ns,15.3315
+bhs_slice_133,period_ns,7.519
+bhs_slice_133,power_mw,78.2992
+bhs_slice_133,setup_slack_ns,0.061875
+bhs_slice_133,synth_cells,31942
+bhs_slice_133,timed_endpoints,37158
+bhs_slice_133,wire_length_um,2.58201e+06

@@ -12,7 +12,7 @@ CLOCK_SKEW_LIMIT ?= 0.6
 
 OWN_CHECKS := scan-shift xcheck clock-check scan-control utilization tm2-check
 
-.PHONY: own-checks own-checks-selftest $(OWN_CHECKS)
+.PHONY: own-checks own-checks-133 own-checks-selftest $(OWN_CHECKS)
 
 own-checks:
 	@failed=""; \
@@ -46,7 +46,7 @@ scan-control:
 		echo "scan_control: FAIL $(CHECKS)/clock/nominal.spef is missing or not in PF" >&2; exit 1; fi
 	sed "0,/^\*C_UNIT 1 PF/s//*C_UNIT 1.12 PF/" $(CHECKS)/clock/nominal.spef > $(CHECKS)/scan_control_slow.spef
 	SCAN_CONTROL_DB=$(FINAL_ODB) SCAN_CONTROL_PARASITICS=$(CHECKS)/scan_control_slow.spef \
-	SCAN_CONTROL_REPORT=$(CHECKS)/scan_control.rpt $(if $(SAMPLE_PERIOD),SAMPLE_PERIOD=$(SAMPLE_PERIOD)) \
+	SCAN_CONTROL_REPORT=$(CHECKS)/scan_control.rpt $(if $(CHECK_PERIOD),SAMPLE_PERIOD=$(CHECK_PERIOD)) \
 		timeout 600 $(OPENROAD) scripts/scan_control.tcl
 
 utilization:
@@ -56,6 +56,14 @@ utilization:
 
 tm2-check:
 	timeout 600 $(PYTHON) scripts/tm2_check.py $(FINAL_GDS)
+
+# the 133 MHz revision takes the same checks on its own layout, and the count of instances that
+# its rounds touched; its period goes to the checks alone, since the flow's stamps read
+# SAMPLE_PERIOD and would rebuild the frozen base
+own-checks-133:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-checks CHECKS=$(BUILD)/checks133 \
+		FINAL_ODB=$(BUILD)/eco133/final.odb FINAL_GDS=$(BUILD)/eco133/final.gds CHECK_PERIOD=7.519 \
+		OWN_CHECKS="$(OWN_CHECKS) eco-touch"
 
 own-checks-selftest:
 	CHECKS=$(CHECKS) FINAL_ODB=$(FINAL_ODB) FINAL_GDS=$(FINAL_GDS) FLOORPLAN_ODB=$(FLOORPLAN_ODB) \

@@ -1,0 +1,118 @@
+# views of each revision for the chip
+VIEWS := $(BUILD)/views
+VIEW_REVISIONS := 128 133
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+VIEW_SECONDS ?= 1800
+VIEW_OPENROAD = timeout $(VIEW_SECONDS) $(OPENROAD)
+
+# the signed-off databases are named by their absolute path, which no stage rule of the Makefile
+# matches, so that a changed flow input can never rebuild or rewrite them from here
+view_database_128 := $(abspath $(PNR)/7_final.odb)
+view_gds_128 := $(abspath $(PNR)/7_final.gds)
+view_period_128 := 7.8125
+view_database_133 := $(abspath $(BUILD)/eco133/final.odb)
+view_gds_133 := $(abspath $(BUILD)/eco133/final.gds)
+view_period_133 := 7.519
+
+# the kit's extraction rules are nominal, so the corners scale the capacitance as sign-off does
+view_scale_slow := 1.12
+view_scale_typical := 1.0
+view_scale_fast := 0.88
+
+view_files = bhs_slice.gds bhs_slice.lef bhs_slice.v bhs_slice.pg.v \
+	$(foreach corner,$(VIEW_CORNERS),bhs_slice_$(corner).lib bhs_slice_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),bhs_slice.$(mode).sdc)
+
+.PHONY: views $(addprefix views-,$(VIEW_REVISIONS)) pin-order check-pin-order
+
+views: $(addprefix views-,$(VIEW_REVISIONS))
+
+define view_rules
+views-$(1): $(addprefix $(VIEWS)/$(1)/,$(view_files))
+	@cd $(VIEWS)/$(1) && for file in $(view_files); do \
+		if [ ! -s $$$$file ]; then echo "views: FAIL $(VIEWS)/$(1)/$$$$file is missing or empty" >&2; exit 1; fi; \
+	done
+	@echo "views: revision $(1) complete in $(VIEWS)/$(1)"
+	@cd $(VIEWS)/$(1) && ls -l $(view_files)
+
+# layout
+$(VIEWS)/$(1)/bhs_slice.gds: $(view_gds_$(1))
+	@mkdir -p $$(@D)
+	cp $$< $$@
+	@test -s $$@ || { echo "views: FAIL $$< is empty" >&2; exit 1; }
+
+# abstract and netlists
+$(VIEWS)/$(1)/bhs_slice.lef $(VIEWS)/$(1)/bhs_slice.v $(VIEWS)/$(1)/bhs_slice.pg.v &: \
+		$(view_database_$(1)) scripts/views_write.tcl scripts/views_common.tcl
+	@mkdir -p $(VIEWS)/$(1)/logs
+	VIEWS_DB=$(view_database_$(1)) VIEWS_LEF=$(VIEWS)/$(1)/bhs_slice.lef VIEWS_NETLIST=$(VIEWS)/$(1)/bhs_slice.v \
+	VIEWS_PG_NETLIST=$(VIEWS)/$(1)/bhs_slice.pg.v $(VIEW_OPENROAD) scripts/views_write.tcl \
+		> $(VIEWS)/$(1)/logs/write.log 2>&1 || { tail -5 $(VIEWS)/$(1)/logs/write.log; exit 1; }
+
+# parasitics, extracted once and scaled for each corner
+$(VIEWS)/$(1)/extract/nominal.spef: $(view_database_$(1)) scripts/views_extract.tcl scripts/views_common.tcl
+	@mkdir -p $$(@D) $(VIEWS)/$(1)/logs
+	VIEWS_DB=$(view_database_$(1)) VIEWS_SPEF=$$@ $(VIEW_OPENROAD) scripts/views_extract.tcl \
+		> $(VIEWS)/$(1)/logs/extract.log 2>&1 || { tail -5 $(VIEWS)/$(1)/logs/extract.log; exit 1; }
+
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/bhs_slice_$(corner).spef): \
+		$(VIEWS)/$(1)/bhs_slice_%.spef: $(VIEWS)/$(1)/extract/nominal.spef
+	@grep -q '^\*C_UNIT 1 PF' $$< || { echo "views: FAIL $$< does not give capacitance in PF" >&2; exit 1; }
+	sed "0,/^\*C_UNIT 1 PF/s//*C_UNIT $$(view_scale_$$*) PF/" $$< > $$@
+	@grep -q '^\*C_UNIT $$(view_scale_$$*) PF' $$@ || { echo "views: FAIL $$@ is not scaled" >&2; exit 1; }
+
+# a driving cell on the clock port would add its delay into every arc of the models, so they
+# are built from copies of the constraints without one
+$(foreach name,func shift ports,$(VIEWS)/$(1)/model_sdc/bhs_slice.$(name).sdc): \
+		$(VIEWS)/$(1)/model_sdc/%: constraints/%
+	@mkdir -p $$(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $$< > $$@
+	@if grep -q set_driving_cell $$@; then echo "views: FAIL $$@ still sets a driving cell" >&2; exit 1; fi
+
+# timing models, one session for each corner
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/bhs_slice_$(corner).lib): \
+		$(VIEWS)/$(1)/bhs_slice_%.lib: $(VIEWS)/$(1)/bhs_slice_%.spef $(view_database_$(1)) \
+		$(VIEWS)/$(1)/model_sdc/bhs_slice.func.sdc $(VIEWS)/$(1)/model_sdc/bhs_slice.ports.sdc \
+		scripts/views_model.tcl scripts/views_common.tcl
+	@mkdir -p $(VIEWS)/$(1)/logs
+	VIEWS_DB=$(view_database_$(1)) VIEWS_PARASITICS="$$* $$<" VIEWS_SDC=$(VIEWS)/$(1)/model_sdc/bhs_slice.func.sdc \
+	VIEWS_LIB=$$@ SAMPLE_PERIOD=$(view_period_$(1)) $(VIEW_OPENROAD) scripts/views_model.tcl \
+		> $(VIEWS)/$(1)/logs/model_$$*.log 2>&1 || { tail -5 $(VIEWS)/$(1)/logs/model_$$*.log; exit 1; }
+
+# constraints of each mode as the tool writes them, driving cells included
+$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(1)/bhs_slice.$(mode).sdc): \
+		$(VIEWS)/$(1)/bhs_slice.%.sdc: constraints/bhs_slice.%.sdc constraints/bhs_slice.ports.sdc \
+		$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/bhs_slice_$(corner).spef) $(view_database_$(1)) \
+		scripts/views_sdc.tcl scripts/views_common.tcl
+	@mkdir -p $(VIEWS)/$(1)/logs
+	VIEWS_DB=$(view_database_$(1)) VIEWS_SDC=constraints/bhs_slice.$$*.sdc VIEWS_OUT=$$@ \
+	VIEWS_PARASITICS="$(foreach corner,$(VIEW_CORNERS),$(corner) $(VIEWS)/$(1)/bhs_slice_$(corner).spef)" \
+	SAMPLE_PERIOD=$(view_period_$(1)) $(VIEW_OPENROAD) scripts/views_sdc.tcl \
+		> $(VIEWS)/$(1)/logs/sdc_$$*.log 2>&1 || { tail -5 $(VIEWS)/$(1)/logs/sdc_$$*.log; exit 1; }
+endef
+
+$(foreach revision,$(VIEW_REVISIONS),$(eval $(call view_rules,$(revision))))
+
+$(foreach revision,$(VIEW_REVISIONS),$(view_database_$(revision)) $(view_gds_$(revision))):
+	@echo "views: FAIL $@ is missing, and the views never build a database or GDS of their own" >&2; exit 1
+
+# pin order of the floorplan
+PIN_ORDER_DB ?= $(PNR)/1_floorplan.odb
+PIN_ORDER_TABLE ?= doc/pin_order.csv
+PIN_ORDER_CHECK := $(BUILD)/pin_order
+
+pin-order:
+	PIN_ORDER_DB=$(PIN_ORDER_DB) PIN_ORDER_OUT=doc/pin_order.csv timeout 300 $(OPENROAD) scripts/pin_order.tcl
+
+check-pin-order:
+	@mkdir -p $(PIN_ORDER_CHECK)
+	PIN_ORDER_DB=$(PIN_ORDER_DB) PIN_ORDER_OUT=$(PIN_ORDER_CHECK)/pin_order.csv \
+		timeout 300 $(OPENROAD) scripts/pin_order.tcl > $(PIN_ORDER_CHECK)/pin_order.log 2>&1 \
+		|| { tail -5 $(PIN_ORDER_CHECK)/pin_order.log; exit 1; }
+	@if [ ! -s $(PIN_ORDER_TABLE) ]; then \
+		echo "check-pin-order: FAIL $(PIN_ORDER_TABLE) is missing or empty" >&2; exit 1; fi
+	@if ! diff -u $(PIN_ORDER_TABLE) $(PIN_ORDER_CHECK)/pin_order.csv > $(PIN_ORDER_CHECK)/pin_order.diff; then \
+		head -20 $(PIN_ORDER_CHECK)/pin_order.diff; \
+		echo "check-pin-order: FAIL the pins of $(PIN_ORDER_DB) differ from $(PIN_ORDER_TABLE)" >&2; exit 1; fi
+	@echo "check-pin-order: $(PIN_ORDER_TABLE) matches the $$(( $$(wc -l < $(PIN_ORDER_TABLE)) - 2 )) pins of $(PIN_ORDER_DB)"

@@ -21,7 +21,8 @@ channel and the TopMetal1 supply straps.
 |---|---|---|---|
 | sample clock at netlist freeze | 128 MHz (7.8125 ns), slow corner with OCV | setup slack +0.212 ns | full_06, sign-off |
 | hold, every corner | no violation | +0.064 ns (fast), +0.308 ns (slow) | full_06, sign-off |
-| sample clock after ECO | 133 MHz (7.519 ns) | not started | |
+| sample clock after ECO | 133 MHz (7.519 ns), slow corner with OCV | setup slack +0.062 ns, hold +0.070 ns (fast) | eco133_01, sign-off |
+| instances touched by the ECO | 3% or less | 0.140% (61 of 43,567) | eco133_01, ECO touch check |
 | clock insertion, slow corner | 3.0 ns or less | 2.933 ns | full_06, clock check |
 | clock skew, slow corner | 0.6 ns or less | 0.576 ns | full_06, clock check |
 | outline | die at most 3,075,050 um2 (2140.80 x 1436.40 um) | 3,075,045 um2 | full_06, sign-off |
@@ -39,7 +40,10 @@ channel and the TopMetal1 supply straps.
 Figures come from run full_06 (`runs/full_06.rst`): one `make signoff` in a fresh clone of
 commit bba17ba with an empty `build/`, which built the flow, ran `signoff run --record`,
 then `make own-checks`, and ended with status 0. `runs/signoff.csv` holds its recorded
-figures. This is a single flat level, so flat timing is sign-off's own timing.
+figures. The 133 MHz figures come from run eco133_01 (`runs/eco133_01.rst`), the sign-off
+of ECO round 1 on that base with `signoff/bhs_slice_133.toml`, which passed, and
+`make own-checks-133`, which passed. This is a single flat level, so flat timing is
+sign-off's own timing.
 
 ## What is closed and what is open
 
@@ -53,7 +57,11 @@ typical and fast corners, the lock and the outline goal included, `signoff/pendi
 empty, and the project's own scan shift, four-state reset, clock insertion and skew, scan
 control settling, utilization and TopMetal2 checks pass.
 
-Open: the 133 MHz ECO has not started. The skew margin is thin (0.576 ns against 0.6 ns),
+The 133 MHz revision is signed off after one ECO round (eco133_01): sizing and 11 hold
+delay cells, 0.140% of the instances, SIGNOFF PASS with the frozen check, and every own
+check passing, the instance count among them.
+
+Open: the skew margin is thin (0.576 ns against 0.6 ns),
 set by one register-tree leaf below the lane 3 delay-line macro that is driven from above
 it. Three mutants of the first draw survive and are argued in `runs/mutants_01.rst` to have
 no effect at the ports; the second draw's one survivor is caught by a new case
@@ -70,9 +78,11 @@ from `$PDK_ROOT/ihp-sg13g2`; no kit file is copied into the repository.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: sign-off of the sources (lock, design, bench, coverage, mutants), the flow through placement with its constraint and floorplan checks, and the early sign-off on the placed database |
+| `make ci` | the test command: sign-off of the sources (lock, design, bench, coverage, mutants) and the 133 MHz testbench, the flow through placement with its constraint, floorplan and pin-order checks, and the early sign-off on the placed database |
 | `make finish` | synthesis through the GDS, one database per stage in `build/pnr/`: floorplan, grid, placement, repair, clock tree, route, ECO on the routed database, finishing |
-| `make signoff` | everything from a clean build, then `signoff run` and the project's own checks (`make own-checks`) |
+| `make signoff` | everything from a clean build, then `signoff run` and the project's own checks (`make own-checks`), then the 133 MHz ECO rounds, their sign-off and `make own-checks-133` |
+| `make eco133` | the 133 MHz ECO rounds of `eco/` on the signed-off 128 MHz database, into `build/eco133/` |
+| `make views` | the hand-off views of both revisions into `build/views/` (GDS, abstract LEF, Liberty and SPEF at three corners, netlists, SDC by mode) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `signoff run signoff/bhs_slice.toml --only lock,design,bench` | the testbench on the RTL |
 
@@ -89,6 +99,7 @@ their inputs changes; `build/` may be a link to a cache folder.
 | `tests/cases/` | generated cases, one set per sample period |
 | `constraints/` | SDC by mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `eco/` | the 133 MHz ECO rounds, their settings and the revision's design description |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration and its locked limits |
 | `doc/` | specification, interface, review table, integration notes |
