@@ -160,7 +160,10 @@ inside the slice, so the chip has no BIST access to the twelve SRAMs.
 Power
 =====
 
-The block's supply pins are TopMetal1 straps (VDD and VSS). The block draws
+The block's supply pins are TopMetal1 straps (VDD and VSS), 28 of each, running
+north to south over the whole core height. Each is 6.0 um wide, straps of one net
+repeat every 75.6 um, and VSS lies 37.8 um east of VDD. The abstract LEF view
+gives their exact positions. The block draws
 nothing on TopMetal2, which belongs to the chip, so the chip's TopMetal2 grid can
 run over the block and drop onto the TopMetal1 pins. The chip's TopMetal2 straps
 must keep the kit's TM2.bR spacing (5 um between lines where one is wider than
