@@ -843,6 +843,28 @@ The setup time is read from the kit's slow Liberty view. About 1.5 ns at
 useful skew and why the read register must sit beside the pins.
 
 
+Timing ECO to 133 MHz
+=====================
+
+The 133 MHz revision starts from the signed-off 128 MHz database, whose RTL and flow
+stay as they are. Each ECO round is a script in ``eco/`` that reads the routed
+database of the round before it, times it at 7.519 ns on its own extraction at the
+slow and fast corners, repairs it, routes the changed nets again and writes its own
+database with fill. A round may resize, buffer and move standard cells. Macros, pins,
+pin order, power grid and outline stay as they are, and all rounds together touch at
+most 3% of the base's instances, each counted once.
+
+The ports keep their shares of the period and the setup uncertainty stays at
+0.234 ns. Because a new net has no extracted wire until it is routed, setup is
+repaired by sizing and pin swaps alone and hold by delay cells beside their loads.
+Every cell that a round does not change is locked during legalisation. Clock-tree
+cells may be resized only while the tree stays within its caps of section Clocking.
+
+Round 1 sized 47 cells on the delay-line read paths into the filter's tap registers
+and on the epoch time into the plan store, and added 11 hold delay cells and 3
+antenna diodes (run eco133_01). One round reached the target.
+
+
 Verification
 ============
 
@@ -917,28 +939,30 @@ estimates.
      - place_03, floorplan check
    * - ``clk_sample`` insertion delay, slow corner
      - 2.5 ns budget, at most 3.0 ns
-     - 2.933 ns routed and extracted (2.543 ns mean)
-     - full_06, clock check
+     - 2.933 ns routed and extracted (2.543 ns mean); 2.929 ns at 133 MHz
+     - full_06 and release_1_0, clock check
    * - ``clk_sample`` skew, slow corner
      - 0.45 ns aim, at most 0.6 ns
-     - 0.576 ns over all sinks, routed and extracted
-     - full_06, clock check
+     - 0.576 ns over all sinks, routed and extracted; 0.583 ns at 133 MHz
+     - full_06 and release_1_0, clock check
    * - ``scan_en`` settling, slow corner
      - one sample period
-     - 2.676 ns (+4.621 ns of slack); ``scan_mode`` 4.319 ns through the reset tree
-     - full_06, scan control check
+     - 2.676 ns (+4.621 ns of slack); ``scan_mode`` 4.319 ns through the reset tree;
+       at 133 MHz 2.672 ns (+4.333 ns)
+     - full_06 and release_1_0, scan control check
    * - setup slack of the SRAM read paths, 7.8125 ns
      - about 1.5 ns
      - +0.212 ns: the delay-line macro read into the FIR tap registers is the worst path
      - full_06, sign-off
    * - setup slack, routed, 7.8125 ns and 7.519 ns
      - 0 ns or better
-     - +0.212 ns at 7.8125 ns (full_06); +0.062 ns at 7.519 ns after ECO round 1 (eco133_01)
-     - full_06 and eco133_01, sign-off
+     - +0.212 ns at 7.8125 ns; +0.062 ns at 7.519 ns after ECO round 1
+     - full_06, eco133_01 and release_1_0, sign-off
    * - hold slack, routed, slow and fast corners
      - 0 ns or better
-     - +0.308 ns slow, +0.169 ns typical, +0.064 ns fast
-     - full_06, sign-off
+     - +0.308 ns slow, +0.169 ns typical, +0.064 ns fast; at 133 MHz +0.304, +0.168
+       and +0.070 ns
+     - full_06 and release_1_0, sign-off
    * - static IR drop, VDD and VSS
      - at most 3%
      - 0.091% (1.09 mV) at 75.36 mW
@@ -962,4 +986,4 @@ estimates.
    * - instances touched by the 133 MHz ECO
      - at most 3%
      - 0.140% (61 of 43,567 cells: 14 added, 47 resized, 32 moved, each counted once)
-     - eco133_01, ECO touch check
+     - eco133_01 and release_1_0, ECO touch check

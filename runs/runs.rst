@@ -127,6 +127,24 @@ macros and the tie cells.
      - 0 (router and kit deck)
      - 1758856
      - 43581
+   * - release_1_0, 128 MHz
+     - GDS, sign-off with --release, SIGNOFF PASS; own checks pass
+     - 0.212
+     - 0.000
+     - 0.064
+     - 0
+     - 0 (router and kit deck)
+     - 1758393
+     - 43567
+   * - release_1_0, 133 MHz
+     - ECO round 1, GDS, sign-off with --release, SIGNOFF PASS; own checks pass
+     - 0.062
+     - 0.000
+     - 0.070
+     - 0
+     - 0 (router and kit deck)
+     - 1758856
+     - 43581
 
 The records are ``synth_01.rst`` (cell count against TAPS), ``place_01.rst``,
 ``place_02.rst``, ``place_03.rst``, ``full_01.rst``, ``cts_02.rst`` (tree changes judged
@@ -135,6 +153,7 @@ stage), ``full_04.rst`` (the signed-off pass from a clean checkout), ``full_05.r
 (fixed outline, scan-enable tree, and the clean ``make signoff``, with full_05a and
 full_05b on the way), ``full_06.rst`` (the register tree kept beside its leaves, and the
 signed-off base), ``eco133_01.rst`` (the 133 MHz revision, ECO round 1),
+``release_1_0.rst`` (both revisions from a clean checkout with the release bars),
 ``mutants_01.rst`` and ``mutants_02.rst``. The rows of the full runs
 hold sign-off's figures of the extracted layout (slow corner setup, worst hold of any
 corner), and their cell count is sign-off's placed cells (no fill or tap cells).

@@ -9,63 +9,69 @@ A hop plan, loaded through an in-band configuration stream, is started on the on
 epoch. The block holds about 32,000 cells and 12 SRAM macros, and is signed off at
 128 MHz, with a timing ECO to 133 MHz on the routed database.
 
-![layout of bhs_slice, run full_06](runs/final_layout.png)
+![layout of bhs_slice, release 1.0](runs/final_layout.png)
 
-Final layout (run full_06): the four lanes with their delay-line and coefficient macros,
-path 0 to the north, the plan macros in the south band, the clock trunk up the middle
-channel and the TopMetal1 supply straps.
+Final layout of the 128 MHz revision (release 1.0): the four lanes with their delay-line
+and coefficient macros, path 0 to the north, the plan macros in the south band, the clock
+trunk up the middle channel and the TopMetal1 supply straps. The 133 MHz revision differs
+from it in 61 cells.
+
+This is release 1.0. Both revisions are signed off: one `make signoff` in a fresh clone of
+commit beef5e9, with an empty `build/` and `SIGNOFF_FLAGS=--release`, built the 128 MHz
+database, ran `signoff run --release` on it (SIGNOFF PASS), passed the own checks, applied
+the 133 MHz ECO round, ran `signoff run --release` on that (SIGNOFF PASS) and passed its
+own checks, the instance count among them (`runs/release_1_0.rst`).
 
 ## Targets and results
 
-| target | limit | measured | run |
+| target | limit | 128 MHz revision | 133 MHz revision |
 |---|---|---|---|
-| sample clock at netlist freeze | 128 MHz (7.8125 ns), slow corner with OCV | setup slack +0.212 ns | full_06, sign-off |
-| hold, every corner | no violation | +0.064 ns (fast), +0.308 ns (slow) | full_06, sign-off |
-| sample clock after ECO | 133 MHz (7.519 ns), slow corner with OCV | setup slack +0.062 ns, hold +0.070 ns (fast) | eco133_01, sign-off |
-| instances touched by the ECO | 3% or less | 0.140% (61 of 43,567) | eco133_01, ECO touch check |
-| clock insertion, slow corner | 3.0 ns or less | 2.933 ns | full_06, clock check |
-| clock skew, slow corner | 0.6 ns or less | 0.576 ns | full_06, clock check |
-| outline | die at most 3,075,050 um2 (2140.80 x 1436.40 um) | 3,075,045 um2 | full_06, sign-off |
-| cells | about 32,000 (TAPS 3 to 5) | 31,942 logic cells at TAPS = 4 | full_06, sign-off |
-| SRAMs | 12 | 12 | full_06 |
-| utilization | 53% at the floorplan | 53.00% at the floorplan, 58.65% final | full_06, utilization check |
-| scan_en settling | one sample period | 2.676 ns | full_06, scan control check |
-| throughput | 1 sample per cycle per path | 1.0 | full_06, sign-off bench |
-| latency | 11 + D cycles or fewer | 8 + D | full_06, sign-off bench |
-| power | | 75.36 mW on the workload run | full_06, sign-off |
-| static IR drop | 3% per rail | 0.091% (1.09 mV) | full_06, sign-off |
-| DRC, LVS | clean, no waiver | both clean with the kit's decks; density not checked | full_06, sign-off |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | full_06 |
+| sample clock, slow corner with OCV | 7.8125 ns, then 7.519 ns | setup slack +0.212 ns | setup slack +0.062 ns |
+| hold, every corner | no violation | +0.064 ns (fast), +0.308 ns (slow) | +0.070 ns (fast), +0.304 ns (slow) |
+| clock insertion, slow corner | 3.0 ns or less | 2.933 ns | 2.929 ns |
+| clock skew, slow corner | 0.6 ns or less | 0.576 ns | 0.583 ns |
+| instances touched by the ECO | 3% or less | | 0.140% (61 of 43,567) |
+| outline | die at most 3,075,050 um2 (2140.80 x 1436.40 um) | 3,075,045 um2 | the same, frozen |
+| cells | about 32,000 (TAPS 3 to 5) | 31,926 logic cells at TAPS = 4 | the same netlist |
+| SRAMs | 12 | 12 | 12, frozen |
+| utilization | 53% at the floorplan | 53.00% at the floorplan, 58.65% final | 58.67% final |
+| scan_en settling | one sample period | 2.676 ns | 2.672 ns |
+| throughput | 1 sample per cycle per path | 1.0 | 1.0 |
+| latency | 11 + D cycles or fewer | 8 + D | 8 + D |
+| power on the workload run | | 75.36 mW | 78.30 mW |
+| static IR drop | 3% per rail | 0.091% (1.09 mV) | 0.095% (1.13 mV) |
+| DRC, LVS | clean, no waiver | clean; density not checked | clean; density not checked |
+| sign-off | SIGNOFF PASS with --release | SIGNOFF PASS | SIGNOFF PASS |
 
-Figures come from run full_06 (`runs/full_06.rst`): one `make signoff` in a fresh clone of
-commit bba17ba with an empty `build/`, which built the flow, ran `signoff run --record`,
-then `make own-checks`, and ended with status 0. `runs/signoff.csv` holds its recorded
-figures. The 133 MHz figures come from run eco133_01 (`runs/eco133_01.rst`), the sign-off
-of ECO round 1 on that base with `signoff/bhs_slice_133.toml`, which passed, and
-`make own-checks-133`, which passed. This is a single flat level, so flat timing is
-sign-off's own timing.
+Every figure comes from the release run of commit beef5e9 (`runs/release_1_0.rst`):
+sign-off's report for slack, outline, cells, throughput, latency, power, drop, DRC and
+LVS, and the project's own checks for clock insertion and skew, utilization, scan_en
+settling and the instance count. The same figures were first measured in runs full_06
+(128 MHz) and eco133_01 (133 MHz), whose sign-off figures `runs/signoff.csv` records, and
+the release rebuilt the 128 MHz database bit for bit. This is a single flat level, so flat
+timing is sign-off's own timing.
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the RTL at full size (frozen at
 full_01), the reference model and its generated cases, the self-checking testbench
-(eight runs, passing on the RTL and on both netlists), coverage and mutants in CI,
-constraints for the `func` and `shift` modes, and the flow from synthesis through a timing
-ECO on the routed database to GDS, in a fixed outline. The base is signed off at 128 MHz:
-`signoff run` gives SIGNOFF PASS on full_06 with every check run in both modes at the slow,
-typical and fast corners, the lock and the outline goal included, `signoff/pending` is
-empty, and the project's own scan shift, four-state reset, clock insertion and skew, scan
-control settling, utilization and TopMetal2 checks pass.
+(eight runs, passing on the RTL and on both revisions' netlists), coverage and mutants in
+CI, constraints for the `func` and `shift` modes, and the flow from synthesis through a
+timing ECO on the routed database to GDS, in a fixed outline. The 128 MHz revision and the
+133 MHz revision, one ECO round on it (sizing and 11 hold delay cells), are both signed off
+with `--release`, with `signoff/pending` empty, and the project's own scan shift,
+four-state reset, clock insertion and skew, scan control settling, utilization and
+TopMetal2 checks pass on both, with the instance count on the 133 MHz revision. The hand-off views are built by
+`make views`, and the pin order is kept in `doc/pin_order.csv`.
 
-The 133 MHz revision is signed off after one ECO round (eco133_01): sizing and 11 hold
-delay cells, 0.140% of the instances, SIGNOFF PASS with the frozen check, and every own
-check passing, the instance count among them.
-
-Open: the skew margin is thin (0.576 ns against 0.6 ns),
-set by one register-tree leaf below the lane 3 delay-line macro that is driven from above
-it. Three mutants of the first draw survive and are argued in `runs/mutants_01.rst` to have
-no effect at the ports; the second draw's one survivor is caught by a new case
-(`runs/mutants_02.rst`). DRC does not check density, and fill is left to the chip.
+Open: the skew margin is thin (0.576 ns and 0.583 ns against 0.6 ns), set by one
+register-tree leaf below the lane 3 delay-line macro that is driven from above it. The
+fast-corner hold margin is +0.064 ns at the configuration inputs. Three mutants of the
+first draw survive and are argued in `runs/mutants_01.rst` to have no effect at the
+ports; gate-level mutants were not run. DRC does not check density, and fill is left to
+the chip. The flow and the ECO time with the kit's Liberty (revision 0.1.4), while
+sign-off reads the platform's copy of the cell library (0.1.3); setup read about 0.05 ns
+apart on the worst paths.
 
 ## Tools
 
@@ -81,6 +87,8 @@ from `$PDK_ROOT/ihp-sg13g2`; no kit file is copied into the repository.
 | `make ci` | the test command: sign-off of the sources (lock, design, bench, coverage, mutants) and the 133 MHz testbench, the flow through placement with its constraint, floorplan and pin-order checks, and the early sign-off on the placed database |
 | `make finish` | synthesis through the GDS, one database per stage in `build/pnr/`: floorplan, grid, placement, repair, clock tree, route, ECO on the routed database, finishing |
 | `make signoff` | everything from a clean build, then `signoff run` and the project's own checks (`make own-checks`), then the 133 MHz ECO rounds, their sign-off and `make own-checks-133` |
+| `make signoff SIGNOFF_FLAGS=--release` | the same with the release bars, as release 1.0 was run |
+| `make own-checks-133` | the own checks on the 133 MHz layout, with the count of instances that the ECO touched |
 | `make eco133` | the 133 MHz ECO rounds of `eco/` on the signed-off 128 MHz database, into `build/eco133/` |
 | `make views` | the hand-off views of both revisions into `build/views/` (GDS, abstract LEF, Liberty and SPEF at three corners, netlists, SDC by mode) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
