@@ -122,6 +122,26 @@ leaves the 3 diodes out. No clock-tree cell was resized, and macros, pins, pin o
 outline and the TopMetal1 grid are unchanged (frozen check, and the own check for the
 macros).
 
+New checks and their failures
+-----------------------------
+
+The instance count (``scripts/eco_touch.tcl``, ``make eco-touch``) compares the final
+database with the frozen base by instance name and counts each cell once, whether added,
+removed, resized or moved. Fill is left out, because every round places it again, and a
+macro that differs fails the check outright. ``make eco-touch-selftest`` (part of
+``make own-checks-selftest``) showed it failing as it must::
+
+  eco_touch selftest same: passed as expected: eco_touch: PASS 0 of 43567 cells touched (0.000%)
+  eco_touch selftest shifted: failed as expected: eco_touch: FAIL 1742 of 43567 cells touched (3.998%), over the 3.000% limit (1307 cells)
+  eco_touch selftest macro: failed as expected: eco_touch: FAIL macros or design differ from the base (1)
+  eco_touch selftest missing: failed as expected: eco_touch: FAIL error: build/checks133/eco_touch_selftest/absent.odb is missing
+
+The pin-order check (``make check-pin-order``, in CI) writes the table again from the
+floorplan database and compares it with ``doc/pin_order.csv``. With ``ch_data[0]`` and
+``ch_data[1]`` swapped in a copy of the table it failed with
+``check-pin-order: FAIL the pins of build/pnr/1_floorplan.odb differ from
+build/pin_order/swapped.csv``.
+
 Not run or not checked: the round was run by hand in the checkout with the same inputs as
 the make rule, whose stamp was then written, and was not repeated from a clean build
 here. DRC did not check density.

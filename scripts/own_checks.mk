@@ -68,3 +68,4 @@ own-checks-133:
 own-checks-selftest:
 	CHECKS=$(CHECKS) FINAL_ODB=$(FINAL_ODB) FINAL_GDS=$(FINAL_GDS) FLOORPLAN_ODB=$(FLOORPLAN_ODB) \
 	SCAN_REPORT=$(SCAN_REPORT) PYTHON=$(PYTHON) scripts/own_checks_selftest.sh
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-touch-selftest
