@@ -17,8 +17,8 @@ All four slices sample ``tref_epoch`` on the same ``clk_ref`` edge, but each
 passes the request through its synchronizer into ``clk_sample``. A flag
 change close to a ``clk_sample`` edge can resolve one edge later in one slice
 than in another, so the slices' epoch events, and with them their superframe
-starts at E + 32, differ by at most one sample cycle. Each slice keeps that
-offset for the whole superframe. A path's first flip of a dwell follows its
+starts at E + 32, differ by at most one sample cycle (7.8125 ns at 128 MHz,
+7.519 ns at 133 MHz). Each slice keeps that offset for the whole superframe. A path's first flip of a dwell follows its
 slice's boundary by 8 + D cycles, so paths with equal D in different slices flip
 within one cycle of each other.
 
