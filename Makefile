@@ -234,3 +234,5 @@ ci: ci-function ci-function-133 ci-flow ci-early
 include scripts/own_checks.mk
 include scripts/eco_checks.mk
 include scripts/views.mk
+include scripts/pictures.mk
+include scripts/correlate.mk

@@ -37,8 +37,8 @@ slice's tree is built to a budget of 2.5 ns at the slow corner within a cap of
 3.0 ns, with at most 0.6 ns of skew. The neighbours' trees should be balanced to
 the routed figures below and not to the budget. They are the mean arrival of the
 active clock edge at the 878 port registers of ``clk_sample`` (and the 52 of
-``clk_ref``), as sign-off measured it on the extracted layout of each revision
-(run full_06 at 128 MHz, run eco133_01 at 133 MHz).
+``clk_ref``), as sign-off measured it on the extracted layout of each revision with the
+kit's cell library, revision 0.1.4 (run kitlib_01).
 
 .. list-table::
    :header-rows: 1
@@ -48,20 +48,22 @@ active clock edge at the 878 port registers of ``clk_sample`` (and the 52 of
      - ``clk_sample``, 133 MHz (ns)
      - ``clk_ref``, both (ns)
    * - slow (1.08 V, 125 C)
-     - 2.517
-     - 2.513
-     - 0.772
+     - 2.516
+     - 2.512
+     - 0.771
    * - typical (1.20 V, 25 C)
-     - 1.633
-     - 1.630
-     - 0.497
+     - 1.631
+     - 1.629
+     - 0.496
    * - fast (1.32 V, -40 C)
-     - 1.148
      - 1.147
-     - 0.339
+     - 1.145
+     - 0.338
 
 The port registers of ``clk_sample`` lie within 0.179 ns (128 MHz) and 0.185 ns
-(133 MHz) of each other at the slow corner. The 133 MHz ECO resized no clock-tree
+(133 MHz) of each other at the slow corner. The platform's copy of the library
+(revision 0.1.3), on which release 1.0 was signed off, put the arrivals 1 to 2 ps
+later. The 133 MHz ECO resized no clock-tree
 cell, and the few picoseconds between the revisions come from clock nets routed
 again.
 
@@ -170,9 +172,9 @@ must keep the kit's TM2.bR spacing (5 um between lines where one is wider than
 5 um and they run side by side for over 50 um).
 
 The block's static IR drop is signed off at 3% per rail, measured from its
-TopMetal1 pins. Sign-off read 0.091% (1.09 mV) at 75.36 mW on the workload run at
-128 MHz and 0.095% (1.13 mV) at 78.30 mW at 133 MHz, so the block takes about 0.1% of
-the supply. The drop in the chip's grid down to those pins adds to it, so the
+TopMetal1 pins. Sign-off read 0.092% at 76.12 mW on the workload run at 128 MHz and
+0.096% at 79.09 mW at 133 MHz (run kitlib_01), so the block takes about 0.1% of the
+supply. The drop in the chip's grid down to those pins adds to it, so the
 chip's budget must hold the chip's share on top of the block's.
 
 
@@ -230,15 +232,53 @@ function are the same. The differences are these.
      -
      - 47 resized, 14 added (11 hold delay cells, 3 antenna diodes)
    * - setup and hold slack (sign-off)
-     - +0.212 ns, +0.064 ns
-     - +0.062 ns, +0.070 ns
+     - +0.158 ns, +0.018 ns
+     - +0.016 ns, +0.026 ns
    * - power on the workload run
-     - 75.36 mW
-     - 78.30 mW
+     - 76.12 mW
+     - 79.09 mW
 
 The chip can take either revision into the same place in its floorplan. The 133 MHz
 views must be used with the 133 MHz port budgets.
 
+
+Library of record
+=================
+
+The block is built, signed off and modelled on one library: the IHP SG13G2 kit's
+standard cells, Liberty revision 0.1.4, and the kit's SRAM views. The SRAMs are timed
+with the kit's only fast view, at 1.32 V and -55 C, at the fast corner (specification,
+section Library of record). The chip should time the block with the same revision. The
+OpenROAD flow scripts' platform folder holds an older copy of the cell library (revision
+0.1.3), which gave about 0.05 ns more setup and hold slack on the worst paths, because
+its input pins have no capacitance range. ``runs/library_views.txt`` lists what differs
+between the two copies, view by view.
+
+Each sign-off check reads these views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Checks
+     - Views
+   * - timing (corners, slack, clocks, electrical, sdc, constrained, exceptions),
+       power, IR drop
+     - the kit's cell Liberty of each corner and the SRAMs' Liberty of the same
+       corner (fast at -55 C), on parasitics that sign-off extracts with the kit's
+       OpenRCX rules
+   * - equivalence, structure, crossings, gate simulation
+     - cell functions from the kit's typical Liberty, SRAM models from the kit's
+       Verilog
+   * - placement, macros, grid, routing, antennas
+     - the database, which carries the kit's technology and cell LEF that the flow
+       read; the routing check compares it with the same LEF files, and the macros
+       check with the kit's SRAM LEF
+   * - DRC
+     - the GDS, streamed with the kit's cell and SRAM GDS, and the kit's KLayout deck
+   * - LVS
+     - the GDS against the database, with the kit's CDL netlist of the cells; the
+       SRAMs are black boxes
 
 Hand-off views
 ==============
@@ -258,7 +298,8 @@ the repository.
      - abstract with pins, obstructions and the TopMetal1 supply straps
    * - ``bhs_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, each written
-       in a session of its own from constraints without a driving cell
+       in a session of its own from constraints without a driving cell, on the
+       library that sign-off reads
    * - ``bhs_slice_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - extracted parasitics, capacitance scaled 1.12, 1.0 and 0.88 as sign-off
        scales it

@@ -737,6 +737,44 @@ the chip's straps land. The strap pitch and width are derived in the grid
 script from that budget, and the measured drop is entered in section Results.
 
 
+Library of record
+=================
+
+Synthesis, placement, the clock tree, routing, the ECO rounds, the own checks, sign-off
+and the hand-off views read one library: the IHP SG13G2 kit's standard cells (Liberty
+revision 0.1.4 with its technology LEF, cell LEF, GDS and CDL netlist) and the kit's views
+of the three SRAM masters. The block is timed at three corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Role
+     - Standard cells
+     - SRAMs
+     - Wire capacitance
+   * - slow_1p08V_125C
+     - setup and hold
+     - slow_1p08V_125C
+     - slow_1p08V_125C
+     - nominal x 1.12
+   * - typ_1p20V_25C
+     - power, clock slew
+     - typ_1p20V_25C
+     - typ_1p20V_25C
+     - nominal
+   * - fast_1p32V_m40C
+     - hold
+     - fast_1p32V_m40C
+     - fast_1p32V_m55C
+     - nominal x 0.88
+
+The kit characterizes the SRAMs at 1.32 V and -55 C for its fast corner and has no
+view at -40 C, so the macros are timed with the -55 C view at the fast corner. Both
+views belong to the fast, low-temperature end of the range, and the fast corner checks
+hold. The cell libraries of revision 0.1.4 give many input pins a capacitance range,
+whose upper bound the timer uses on late paths and whose lower bound on early ones.
+
 Timing budgets
 ==============
 
@@ -862,7 +900,12 @@ cells may be resized only while the tree stays within its caps of section Clocki
 
 Round 1 sized 47 cells on the delay-line read paths into the filter's tap registers
 and on the epoch time into the plan store, and added 11 hold delay cells and 3
-antenna diodes (run eco133_01). One round reached the target.
+antenna diodes (run eco133_01). One round reached the target, and signed off on the
+kit's library it keeps +0.016 ns of setup and +0.026 ns of fast-corner hold (run
+kitlib_01). A round reads its constraints before the parasitics, so its port budgets count
+from another reference register than sign-off's, and its fast-corner hold reads 0.051 ns
+higher on the same database. The rounds' own targets in ``eco/settings.tcl`` add that
+difference.
 
 
 Verification
@@ -952,21 +995,25 @@ estimates.
      - full_06 and release_1_0, scan control check
    * - setup slack of the SRAM read paths, 7.8125 ns
      - about 1.5 ns
-     - +0.212 ns: the delay-line macro read into the FIR tap registers is the worst path
-     - full_06, sign-off
+     - +0.212 ns on the platform's copy of the library (full_06); on the kit's library
+       the delay-line read into the FIR tap registers keeps +0.16 ns at 7.8125 ns and is
+       the worst path at 7.519 ns (+0.016 ns)
+     - full_06 and kitlib_01, sign-off
    * - setup slack, routed, 7.8125 ns and 7.519 ns
      - 0 ns or better
-     - +0.212 ns at 7.8125 ns; +0.062 ns at 7.519 ns after ECO round 1
-     - full_06, eco133_01 and release_1_0, sign-off
+     - +0.158 ns at 7.8125 ns; +0.016 ns at 7.519 ns after ECO round 1 (on the
+       platform's copy of the library +0.212 and +0.062 ns)
+     - kitlib_01 (full_06, eco133_01 and release_1_0 before), sign-off
    * - hold slack, routed, slow and fast corners
      - 0 ns or better
-     - +0.308 ns slow, +0.169 ns typical, +0.064 ns fast; at 133 MHz +0.304, +0.168
-       and +0.070 ns
-     - full_06 and release_1_0, sign-off
+     - +0.257 ns slow, +0.114 ns typical, +0.018 ns fast; at 133 MHz +0.252, +0.119
+       and +0.026 ns (on the platform's copy of the library +0.308, +0.169, +0.064 and
+       +0.304, +0.168, +0.070 ns)
+     - kitlib_01 (full_06 and release_1_0 before), sign-off
    * - static IR drop, VDD and VSS
      - at most 3%
-     - 0.091% (1.09 mV) at 75.36 mW
-     - full_06, sign-off
+     - 0.092% at 76.12 mW; at 133 MHz 0.096% at 79.09 mW
+     - kitlib_01, sign-off
    * - die area
      - at most 3,075,050 um²
      - 3,075,045 um²

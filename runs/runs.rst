@@ -145,6 +145,24 @@ macros and the tie cells.
      - 0 (router and kit deck)
      - 1758856
      - 43581
+   * - kitlib_01, 128 MHz
+     - sign-off on the kit's cell library, SIGNOFF PASS
+     - 0.158
+     - 0.000
+     - 0.018
+     - 0
+     - 0 (router and kit deck)
+     - 1758393
+     - 43567
+   * - kitlib_01, 133 MHz
+     - sign-off on the kit's cell library, SIGNOFF PASS
+     - 0.016
+     - 0.000
+     - 0.026
+     - 0
+     - 0 (router and kit deck)
+     - 1758856
+     - 43581
 
 The records are ``synth_01.rst`` (cell count against TAPS), ``place_01.rst``,
 ``place_02.rst``, ``place_03.rst``, ``full_01.rst``, ``cts_02.rst`` (tree changes judged
@@ -154,8 +172,10 @@ stage), ``full_04.rst`` (the signed-off pass from a clean checkout), ``full_05.r
 full_05b on the way), ``full_06.rst`` (the register tree kept beside its leaves, and the
 signed-off base), ``eco133_01.rst`` (the 133 MHz revision, ECO round 1),
 ``release_1_0.rst`` (both revisions from a clean checkout with the release bars),
+``kitlib_01.rst`` (both revisions signed off on the kit's cell library, with the
+library comparison in ``library_views.txt``),
 ``mutants_01.rst`` and ``mutants_02.rst``. The rows of the full runs
 hold sign-off's figures of the extracted layout (slow corner setup, worst hold of any
 corner), and their cell count is sign-off's placed cells (no fill or tap cells).
-``signoff.csv`` is written by ``signoff run --record`` and holds the figures of full_06
-(``bhs_slice``) and eco133_01 (``bhs_slice_133``).
+``signoff.csv`` is written by ``signoff run --record`` and holds the figures of kitlib_01
+for both revisions.

@@ -1,4 +1,4 @@
-include = "signoff/bhs_slice.limits.toml"
+include = ["signoff/bhs_slice.limits.toml", "signoff/bhs_slice.kit.toml"]
 design = "eco/bhs_slice_133.json"
 patience = 4
 
@@ -26,43 +26,6 @@ vars = { SAMPLE_PERIOD = "7.519" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/bhs_slice.shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched by the flow after placement, and functional mode holds scan_en and scan_mode low"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["time_sync.request_flag"]
-reason = "the epoch request flag toggles once per accepted epoch and enters a two-flop synchronizer in the sample domain"
-
-[[crossing]]
-scheme = "qualified"
-from = ["time_sync.held_time"]
-reason = "the held epoch time is loaded at the accepting clk_ref edge and read only after the synchronized flag has changed, four sample edges later"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_sample_n", "rst_ref_n"]
-modes = ["func"]
-reason = "both resets are outside pins that enter only two-flop synchronizers, in their own domain and, for rst_ref_n, in the sample domain too"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_sample_n", "rst_ref_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers so that the tester drives both resets directly"
 
 [[goal]]
 figure = "period_ns"

@@ -11,16 +11,32 @@ epoch. The block holds about 32,000 cells and 12 SRAM macros, and is signed off 
 
 ![layout of bhs_slice, release 1.0](runs/final_layout.png)
 
-Final layout of the 128 MHz revision (release 1.0): the four lanes with their delay-line
-and coefficient macros, path 0 to the north, the plan macros in the south band, the clock
+Final layout of the 128 MHz revision: the four lanes with their delay-line and
+coefficient macros, path 0 to the north, the plan macros in the south band, the clock
 trunk up the middle channel and the TopMetal1 supply straps. The 133 MHz revision differs
 from it in 61 cells.
+
+![placement of bhs_slice by unit](runs/final_units.png)
+
+The same layout without the supply straps, with the standard cells shaded by unit
+(`make unit-picture`, `scripts/unit_picture.tcl` and `scripts/unit_picture.py`). The
+ingress registers line the west edge beside the channelizer pins, and the router fills
+the column east of them. Each lane runs east from there with its delay-line and
+coefficient macros at its top, and its filter and output registers at the east end beside
+the beamformer pins. The plan macros stand in two rows in the south band, with the plan
+store, the dwell interpreter and the configuration logic between them, and the time and
+reset synchronizers sit in the pin gap on the south edge. The clock trunk (thick line)
+rises from the `clk_sample` pin up the channel between the delay-line and coefficient
+macros. Cells without a hierarchical name take the unit of the cells they drive, and the
+clock and scan-enable buffers are grey.
 
 This is release 1.0. Both revisions are signed off: one `make signoff` in a fresh clone of
 commit beef5e9, with an empty `build/` and `SIGNOFF_FLAGS=--release`, built the 128 MHz
 database, ran `signoff run --release` on it (SIGNOFF PASS), passed the own checks, applied
 the 133 MHz ECO round, ran `signoff run --release` on that (SIGNOFF PASS) and passed its
-own checks, the instance count among them (`runs/release_1_0.rst`).
+own checks, the instance count among them (`runs/release_1_0.rst`). Since then both
+revisions have been signed off again, without `--release`, on the kit's cell library,
+which the flow, the ECO and the views read (`runs/kitlib_01.rst`).
 
 ## Targets and results
 
@@ -91,6 +107,9 @@ from `$PDK_ROOT/ihp-sg13g2`; no kit file is copied into the repository.
 | `make own-checks-133` | the own checks on the 133 MHz layout, with the count of instances that the ECO touched |
 | `make eco133` | the 133 MHz ECO rounds of `eco/` on the signed-off 128 MHz database, into `build/eco133/` |
 | `make views` | the hand-off views of both revisions into `build/views/` (GDS, abstract LEF, Liberty and SPEF at three corners, netlists, SDC by mode) |
+| `make unit-picture` | the layout picture by unit, `runs/final_units.png`, from the 128 MHz database |
+| `make correlate` | times both revisions on the flow's own extraction, one corner a session, for comparison with sign-off (after the own checks) |
+| `$PYTHON_EXE scripts/library_views.py` | compares the kit's cell and SRAM views with the OpenROAD flow scripts' copy (`runs/library_views.txt`) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `signoff run signoff/bhs_slice.toml --only lock,design,bench` | the testbench on the RTL |
 
@@ -108,7 +127,7 @@ their inputs changes; `build/` may be a link to a cache folder.
 | `constraints/` | SDC by mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `eco/` | the 133 MHz ECO rounds, their settings and the revision's design description |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks, the hand-off views, pictures and comparisons |
 | `signoff/` | the sign-off configuration and its locked limits |
 | `doc/` | specification, interface, review table, integration notes |
 | `runs/` | the run table and the records of decisive runs |
