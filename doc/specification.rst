@@ -770,9 +770,10 @@ of the three SRAM masters. The block is timed at three corners.
      - nominal x 0.88
 
 The kit characterizes the SRAMs at 1.32 V and -55 C for its fast corner and has no
-view at -40 C, so the macros are timed with the -55 C view at the fast corner. Both
-views belong to the fast, low-temperature end of the range, and the fast corner checks
-hold. The cell libraries of revision 0.1.4 give many input pins a capacitance range,
+view at -40 C, so the macros are timed with the -55 C view at the fast corner, where
+only hold is at stake. Hold at the macro pins keeps at least +0.080 ns at 128 MHz and
++0.078 ns at 133 MHz on that view (run kitlib_01), against +0.018 ns at the block's
+worst hold endpoint. The cell libraries of revision 0.1.4 give many input pins a capacitance range,
 whose upper bound the timer uses on late paths and whose lower bound on early ones.
 
 Timing budgets
@@ -996,8 +997,8 @@ estimates.
    * - setup slack of the SRAM read paths, 7.8125 ns
      - about 1.5 ns
      - +0.212 ns on the platform's copy of the library (full_06); on the kit's library
-       the delay-line read into the FIR tap registers keeps +0.16 ns at 7.8125 ns and is
-       the worst path at 7.519 ns (+0.016 ns)
+       the delay-line read into the FIR tap registers keeps +0.166 ns at 7.8125 ns and
+       is the worst path at 7.519 ns (+0.016 ns)
      - full_06 and kitlib_01, sign-off
    * - setup slack, routed, 7.8125 ns and 7.519 ns
      - 0 ns or better

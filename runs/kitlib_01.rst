@@ -13,8 +13,8 @@ database of full_06 (as rebuilt bit for bit by release_1_0), and
 ``signoff run signoff/bhs_slice_133.toml`` the round 1 database of eco133_01. Both gave
 **SIGNOFF PASS**, with 30 and 31 checks passed, and the ``record`` check passed against
 the release 1.0 figures (every change lies within 2% of the period). Both were then run
-again with ``--record``, which wrote ``runs/signoff.csv``. Each run took about 27 minutes,
-most of it the kit's DRC deck with its extra rules (1,289 s). No ECO round was added,
+again with ``--record``, which wrote ``runs/signoff.csv``. Each run took about 25 to 30 minutes,
+most of it the kit's DRC deck with its extra rules (1,168 to 1,289 s). No ECO round was added,
 since round 1 meets the 133 MHz target on the kit's library.
 
 The "before" columns are sign-off's figures on the platform's copy of the library

@@ -7,11 +7,11 @@ bhs_slice,core_area_um2,2.99799e+06
 bhs_slice,die_area_um2,3.07505e+06
 bhs_slice,excepted_endpoints,11464
 bhs_slice,exceptions,7
-bhs_slice,hold_slack_ns,0.063751
+bhs_slice,hold_slack_ns,0.018197
 bhs_slice,max_delays_ns,7.8125
 bhs_slice,period_ns,7.8125
-bhs_slice,power_mw,75.3637
-bhs_slice,setup_slack_ns,0.211708
+bhs_slice,power_mw,76.1198
+bhs_slice,setup_slack_ns,0.157597
 bhs_slice,synth_cells,31942
 bhs_slice,timed_endpoints,37158
 bhs_slice,wire_length_um,2.58091e+06
@@ -23,11 +23,11 @@ bhs_slice_133,core_area_um2,2.99799e+06
 bhs_slice_133,die_area_um2,3.07505e+06
 bhs_slice_133,excepted_endpoints,11464
 bhs_slice_133,exceptions,7
-bhs_slice_133,hold_slack_ns,0.069788
+bhs_slice_133,hold_slack_ns,0.026436
 bhs_slice_133,max_delays_ns,15.3315
 bhs_slice_133,period_ns,7.519
-bhs_slice_133,power_mw,78.2992
-bhs_slice_133,setup_slack_ns,0.061875
+bhs_slice_133,power_mw,79.0852
+bhs_slice_133,setup_slack_ns,0.015781
 bhs_slice_133,synth_cells,31942
 bhs_slice_133,timed_endpoints,37158
 bhs_slice_133,wire_length_um,2.58201e+06
