@@ -984,16 +984,16 @@ estimates.
    * - ``clk_sample`` insertion delay, slow corner
      - 2.5 ns budget, at most 3.0 ns
      - 2.933 ns routed and extracted (2.543 ns mean); 2.929 ns at 133 MHz
-     - full_06 and release_1_0, clock check
+     - full_06, release_1_0 and release_1_1, clock check
    * - ``clk_sample`` skew, slow corner
      - 0.45 ns aim, at most 0.6 ns
      - 0.576 ns over all sinks, routed and extracted; 0.583 ns at 133 MHz
-     - full_06 and release_1_0, clock check
+     - full_06, release_1_0 and release_1_1, clock check
    * - ``scan_en`` settling, slow corner
      - one sample period
      - 2.676 ns (+4.621 ns of slack); ``scan_mode`` 4.319 ns through the reset tree;
        at 133 MHz 2.672 ns (+4.333 ns)
-     - full_06 and release_1_0, scan control check
+     - full_06, release_1_0 and release_1_1, scan control check
    * - setup slack of the SRAM read paths, 7.8125 ns
      - about 1.5 ns
      - +0.212 ns on the platform's copy of the library (full_06); on the kit's library
@@ -1004,17 +1004,17 @@ estimates.
      - 0 ns or better
      - +0.158 ns at 7.8125 ns; +0.016 ns at 7.519 ns after ECO round 1 (on the
        platform's copy of the library +0.212 and +0.062 ns)
-     - kitlib_01 (full_06, eco133_01 and release_1_0 before), sign-off
+     - kitlib_01 and release_1_1 (full_06, eco133_01 and release_1_0 before), sign-off
    * - hold slack, routed, slow and fast corners
      - 0 ns or better
      - +0.257 ns slow, +0.114 ns typical, +0.018 ns fast; at 133 MHz +0.252, +0.119
        and +0.026 ns (on the platform's copy of the library +0.308, +0.169, +0.064 and
        +0.304, +0.168, +0.070 ns)
-     - kitlib_01 (full_06 and release_1_0 before), sign-off
+     - kitlib_01 and release_1_1 (full_06 and release_1_0 before), sign-off
    * - static IR drop, VDD and VSS
      - at most 3%
      - 0.092% at 76.12 mW; at 133 MHz 0.096% at 79.09 mW
-     - kitlib_01, sign-off
+     - kitlib_01 and release_1_1, sign-off
    * - die area
      - at most 3,075,050 um²
      - 3,075,045 um²
@@ -1034,4 +1034,4 @@ estimates.
    * - instances touched by the 133 MHz ECO
      - at most 3%
      - 0.140% (61 of 43,567 cells: 14 added, 47 resized, 32 moved, each counted once)
-     - eco133_01 and release_1_0, ECO touch check
+     - eco133_01, release_1_0 and release_1_1, ECO touch check

@@ -163,6 +163,24 @@ macros and the tie cells.
      - 0 (router and kit deck)
      - 1758856
      - 43581
+   * - release_1_1, 128 MHz
+     - GDS, sign-off with --release on the kit's library, SIGNOFF PASS; own checks pass
+     - 0.158
+     - 0.000
+     - 0.018
+     - 0
+     - 0 (router and kit deck)
+     - 1758393
+     - 43567
+   * - release_1_1, 133 MHz
+     - ECO round 1, GDS, sign-off with --release on the kit's library, SIGNOFF PASS; own checks pass
+     - 0.016
+     - 0.000
+     - 0.026
+     - 0
+     - 0 (router and kit deck)
+     - 1758856
+     - 43581
 
 The records are ``synth_01.rst`` (cell count against TAPS), ``place_01.rst``,
 ``place_02.rst``, ``place_03.rst``, ``full_01.rst``, ``cts_02.rst`` (tree changes judged
@@ -173,7 +191,8 @@ full_05b on the way), ``full_06.rst`` (the register tree kept beside its leaves,
 signed-off base), ``eco133_01.rst`` (the 133 MHz revision, ECO round 1),
 ``release_1_0.rst`` (both revisions from a clean checkout with the release bars),
 ``kitlib_01.rst`` (both revisions signed off on the kit's cell library, with the
-library comparison in ``library_views.txt``),
+library comparison in ``library_views.txt``), ``release_1_1.rst`` (both revisions on
+the kit's library from a clean checkout with the release bars),
 ``mutants_01.rst`` and ``mutants_02.rst``. The rows of the full runs
 hold sign-off's figures of the extracted layout (slow corner setup, worst hold of any
 corner), and their cell count is sign-off's placed cells (no fill or tap cells).

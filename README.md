@@ -9,7 +9,7 @@ A hop plan, loaded through an in-band configuration stream, is started on the on
 epoch. The block holds about 32,000 cells and 12 SRAM macros, and is signed off at
 128 MHz, with a timing ECO to 133 MHz on the routed database.
 
-![layout of bhs_slice, release 1.0](runs/final_layout.png)
+![layout of bhs_slice](runs/final_layout.png)
 
 Final layout of the 128 MHz revision: the four lanes with their delay-line and
 coefficient macros, path 0 to the north, the plan macros in the south band, the clock
@@ -30,20 +30,28 @@ rises from the `clk_sample` pin up the channel between the delay-line and coeffi
 macros. Cells without a hierarchical name take the unit of the cells they drive, and the
 clock and scan-enable buffers are grey.
 
-This is release 1.0. Both revisions are signed off: one `make signoff` in a fresh clone of
-commit beef5e9, with an empty `build/` and `SIGNOFF_FLAGS=--release`, built the 128 MHz
-database, ran `signoff run --release` on it (SIGNOFF PASS), passed the own checks, applied
-the 133 MHz ECO round, ran `signoff run --release` on that (SIGNOFF PASS) and passed its
-own checks, the instance count among them (`runs/release_1_0.rst`). Since then both
-revisions have been signed off again, without `--release`, on the kit's cell library,
-which the flow, the ECO and the views read (`runs/kitlib_01.rst`).
+This is release 1.1, commit b1eec89. Both revisions are signed off on the kit's cell
+library: one `make signoff` in a fresh clone of that commit, with an empty `build/` and
+`SIGNOFF_FLAGS=--release`, built the 128 MHz database, ran `signoff run --release` on it
+(SIGNOFF PASS), passed the own checks, applied the 133 MHz ECO round, ran
+`signoff run --release` on that (SIGNOFF PASS) and passed its own checks, the instance
+count among them (`runs/release_1_1.rst`).
+
+Since release 1.0 the library of record has changed and the design has not. Sign-off used
+to read the OpenROAD flow scripts' copy of the cell library (revision 0.1.3), while the
+flow, the ECO and the hand-off views read the kit's (0.1.4). Both configurations now take
+the kit's Liberty, LEF, GDS and CDL and the kit's SRAM views from
+`signoff/bhs_slice.kit.toml`. Revision 0.1.4 gives input pins a capacitance range, which
+costs about 0.05 ns of setup and of fast-corner hold on the worst paths
+(`runs/kitlib_01.rst`). Both databases are the same as in release 1.0, and the 133 MHz
+revision still needs only ECO round 1.
 
 ## Targets and results
 
 | target | limit | 128 MHz revision | 133 MHz revision |
 |---|---|---|---|
-| sample clock, slow corner with OCV | 7.8125 ns, then 7.519 ns | setup slack +0.212 ns | setup slack +0.062 ns |
-| hold, every corner | no violation | +0.064 ns (fast), +0.308 ns (slow) | +0.070 ns (fast), +0.304 ns (slow) |
+| sample clock, slow corner with OCV | 7.8125 ns, then 7.519 ns | setup slack +0.158 ns | setup slack +0.016 ns |
+| hold, every corner | no violation | +0.018 ns (fast), +0.257 ns (slow) | +0.026 ns (fast), +0.252 ns (slow) |
 | clock insertion, slow corner | 3.0 ns or less | 2.933 ns | 2.929 ns |
 | clock skew, slow corner | 0.6 ns or less | 0.576 ns | 0.583 ns |
 | instances touched by the ECO | 3% or less | | 0.140% (61 of 43,567) |
@@ -54,18 +62,17 @@ which the flow, the ECO and the views read (`runs/kitlib_01.rst`).
 | scan_en settling | one sample period | 2.676 ns | 2.672 ns |
 | throughput | 1 sample per cycle per path | 1.0 | 1.0 |
 | latency | 11 + D cycles or fewer | 8 + D | 8 + D |
-| power on the workload run | | 75.36 mW | 78.30 mW |
-| static IR drop | 3% per rail | 0.091% (1.09 mV) | 0.095% (1.13 mV) |
+| power on the workload run | | 76.12 mW | 79.09 mW |
+| static IR drop | 3% per rail | 0.092% (1.10 mV) | 0.096% (1.15 mV) |
 | DRC, LVS | clean, no waiver | clean; density not checked | clean; density not checked |
 | sign-off | SIGNOFF PASS with --release | SIGNOFF PASS | SIGNOFF PASS |
 
-Every figure comes from the release run of commit beef5e9 (`runs/release_1_0.rst`):
+Every figure comes from the release run of commit b1eec89 (`runs/release_1_1.rst`):
 sign-off's report for slack, outline, cells, throughput, latency, power, drop, DRC and
 LVS, and the project's own checks for clock insertion and skew, utilization, scan_en
-settling and the instance count. The same figures were first measured in runs full_06
-(128 MHz) and eco133_01 (133 MHz), whose sign-off figures `runs/signoff.csv` records, and
-the release rebuilt the 128 MHz database bit for bit. This is a single flat level, so flat
-timing is sign-off's own timing.
+settling and the instance count. The same sign-off figures were first measured in run
+kitlib_01, which `runs/signoff.csv` records. The release rebuilt both databases bit for
+bit. This is a single flat level, so flat timing is sign-off's own timing.
 
 ## What is closed and what is open
 
@@ -75,19 +82,22 @@ full_01), the reference model and its generated cases, the self-checking testben
 CI, constraints for the `func` and `shift` modes, and the flow from synthesis through a
 timing ECO on the routed database to GDS, in a fixed outline. The 128 MHz revision and the
 133 MHz revision, one ECO round on it (sizing and 11 hold delay cells), are both signed off
-with `--release`, with `signoff/pending` empty, and the project's own scan shift,
-four-state reset, clock insertion and skew, scan control settling, utilization and
-TopMetal2 checks pass on both, with the instance count on the 133 MHz revision. The hand-off views are built by
-`make views`, and the pin order is kept in `doc/pin_order.csv`.
+with `--release` on the kit's library, with `signoff/pending` empty, and the project's own
+scan shift, four-state reset, clock insertion and skew, scan control settling,
+utilization and TopMetal2 checks pass on both, with the instance count on the 133 MHz
+revision. Sign-off, the flow, the ECO and the hand-off views (`make views`) read one
+library, and the flow's extraction reads sign-off's worst slack exactly at every corner
+(`make correlate`). The pin order is kept in `doc/pin_order.csv`.
 
 Open: the skew margin is thin (0.576 ns and 0.583 ns against 0.6 ns), set by one
 register-tree leaf below the lane 3 delay-line macro that is driven from above it. The
-fast-corner hold margin is +0.064 ns at the configuration inputs. Three mutants of the
-first draw survive and are argued in `runs/mutants_01.rst` to have no effect at the
-ports; gate-level mutants were not run. DRC does not check density, and fill is left to
-the chip. The flow and the ECO time with the kit's Liberty (revision 0.1.4), while
-sign-off reads the platform's copy of the cell library (0.1.3); setup read about 0.05 ns
-apart on the worst paths.
+fast-corner hold margin is thin, +0.018 ns at 128 MHz and +0.026 ns at 133 MHz, at the
+configuration stream's input registers. Three mutants of the first draw survive and are
+argued in `runs/mutants_01.rst` to have no effect at the ports; gate-level mutants were
+not run. DRC does not check density, and fill is left to the chip. The hand-off views
+were built but not compared with another tool, and their written constraints name an
+internal reference register, so they serve with the netlist and SPEF and not with the
+timing models.
 
 ## Tools
 
@@ -103,7 +113,7 @@ from `$PDK_ROOT/ihp-sg13g2`; no kit file is copied into the repository.
 | `make ci` | the test command: sign-off of the sources (lock, design, bench, coverage, mutants) and the 133 MHz testbench, the flow through placement with its constraint, floorplan and pin-order checks, and the early sign-off on the placed database |
 | `make finish` | synthesis through the GDS, one database per stage in `build/pnr/`: floorplan, grid, placement, repair, clock tree, route, ECO on the routed database, finishing |
 | `make signoff` | everything from a clean build, then `signoff run` and the project's own checks (`make own-checks`), then the 133 MHz ECO rounds, their sign-off and `make own-checks-133` |
-| `make signoff SIGNOFF_FLAGS=--release` | the same with the release bars, as release 1.0 was run |
+| `make signoff SIGNOFF_FLAGS=--release` | the same with the release bars, as release 1.1 was run |
 | `make own-checks-133` | the own checks on the 133 MHz layout, with the count of instances that the ECO touched |
 | `make eco133` | the 133 MHz ECO rounds of `eco/` on the signed-off 128 MHz database, into `build/eco133/` |
 | `make views` | the hand-off views of both revisions into `build/views/` (GDS, abstract LEF, Liberty and SPEF at three corners, netlists, SDC by mode) |
