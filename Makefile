@@ -1,16 +1,36 @@
 THREADS ?= 8
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-BUILD := build
+# a derivative (VARIANT=t5) has its own top, settings overlays and build folder
+VARIANT ?=
+TOP := bhs_slice
+ifneq ($(VARIANT),)
+include flow/$(VARIANT)/variant.mk
+endif
+
+BUILD ?= build$(if $(VARIANT),/$(VARIANT))
 PNR := $(BUILD)/pnr
 LOGS := $(PNR)/logs
 REPORTS := $(PNR)/reports
 STAMPS := $(BUILD)/stamp
-NETLIST := $(BUILD)/synth/bhs_slice.v
+NETLIST := $(BUILD)/synth/$(TOP).v
 STAMP := scripts/stamp.sh
 # OpenROAD runs on a fixed set of cores, one a thread
 CPUS ?= 0-$(shell expr $(THREADS) - 1)
 OPENROAD := taskset -c $(CPUS) openroad -no_init -no_splash -exit
+# a derivative runs the released stage and ECO scripts through flow/variant.tcl, which reads the
+# overlay of each sourced settings file from the variant's folder beside it, runs the patched copy
+# of a script that the variant's folder holds a patch for, and links its top
+VARIANT_PATCHES := $(if $(VARIANT),$(wildcard flow/$(VARIANT)/*.patch eco/$(VARIANT)/*.patch))
+VARIANT_FILES := $(if $(VARIANT),flow/variant.tcl $(wildcard flow/$(VARIANT)/*.tcl eco/$(VARIANT)/*.tcl) \
+	VARIANT=$(VARIANT) TOP=$(TOP))
+PATCHED_DIR := $(BUILD)/patched
+patched_copies = $(foreach patch,$(1),$(PATCHED_DIR)/$(subst /$(VARIANT)/,/,$(patch:.patch=.tcl)))
+# a stage's stamp takes the patch of its own script, so that a patch rebuilds from that stage on
+stage_patch = $(if $(VARIANT),$(wildcard flow/$(VARIANT)/$(1).patch))
+ECO_PATCHES := $(if $(VARIANT),$(wildcard eco/$(VARIANT)/*.patch))
+run_script = $(if $(VARIANT),VARIANT=$(VARIANT) TOP=$(TOP) VARIANT_PATCHED=$(PATCHED_DIR) VARIANT_STAGE=$(1) \
+	$(OPENROAD) flow/variant.tcl,$(OPENROAD) $(1))
 
 export THREADS
 export NETLIST
@@ -23,11 +43,12 @@ FLOW_ENV := FLOW_SCAN_FREE=1
 export QT_QPA_PLATFORM := offscreen
 
 SDC := constraints/bhs_slice.func.sdc constraints/bhs_slice.ports.sdc
-FLOW_COMMON := flow/settings.tcl flow/libraries.tcl $(SDC) THREADS=$(THREADS)
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl $(SDC) THREADS=$(THREADS) $(VARIANT_FILES) \
+	$(if $(SAMPLE_PERIOD),SAMPLE_PERIOD=$(SAMPLE_PERIOD))
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place repair cts route eco finish eco133 signoff own-checks cases ci ci-function \
-	ci-function-133 ci-early ci-flow check-constraints check-floorplan check-floorplan-selftest picture FORCE
+.PHONY: all synth floorplan pdn place repair cts route eco finish eco133 signoff revisions own-checks cases ci ci-function \
+	ci-function-133 ci-early ci-flow ci-derivative check-constraints check-floorplan check-floorplan-selftest picture FORCE
 
 all: repair
 
@@ -35,11 +56,14 @@ all: repair
 synth: $(NETLIST)
 
 $(STAMPS)/synth.sha: FORCE
-	@$(STAMP) $@ flow/synth.tcl $(sort $(wildcard rtl/*.sv)) TAPS=$(TAPS) SAMPLE_PERIOD=$(SAMPLE_PERIOD)
+	@$(STAMP) $@ flow/synth.tcl $(sort $(wildcard rtl/*.sv)) TAPS=$(TAPS) SAMPLE_PERIOD=$(SAMPLE_PERIOD) \
+		$(if $(VARIANT),VARIANT=$(VARIANT) TOP=$(TOP) SYNTH_PERIOD=$(SYNTH_PERIOD))
+
+SYNTH_ENV := $(if $(VARIANT),TAPS=$(TAPS) TOP=$(TOP) BUILD_DIR=$(BUILD)/synth $(if $(SYNTH_PERIOD),SAMPLE_PERIOD=$(SYNTH_PERIOD)))
 
 $(NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(dir $@)
-	yosys -c flow/synth.tcl > $(BUILD)/synth/yosys.log 2>&1 || { tail -20 $(BUILD)/synth/yosys.log; exit 1; }
+	$(SYNTH_ENV) yosys -c flow/synth.tcl > $(BUILD)/synth/yosys.log 2>&1 || { tail -20 $(BUILD)/synth/yosys.log; exit 1; }
 
 # physical stages, one database each
 floorplan: $(PNR)/1_floorplan.odb
@@ -48,16 +72,28 @@ place: $(PNR)/3_place.odb
 repair: $(PNR)/4_repair.odb
 
 $(STAMPS)/floorplan.sha: $(NETLIST) FORCE
-	@$(STAMP) $@ flow/floorplan.tcl $(FLOW_COMMON) $(NETLIST)
+	@$(STAMP) $@ flow/floorplan.tcl $(call stage_patch,floorplan) $(FLOW_COMMON) $(NETLIST)
 
 $(STAMPS)/pdn.sha: $(PNR)/1_floorplan.odb FORCE
-	@$(STAMP) $@ flow/pdn.tcl $(FLOW_COMMON) $(PNR)/1_floorplan.odb
+	@$(STAMP) $@ flow/pdn.tcl $(call stage_patch,pdn) $(FLOW_COMMON) $(PNR)/1_floorplan.odb
 
 $(STAMPS)/place.sha: $(PNR)/2_pdn.odb FORCE
-	@$(STAMP) $@ flow/place.tcl flow/scan_chains.tcl $(FLOW_COMMON) $(PNR)/2_pdn.odb
+	@$(STAMP) $@ flow/place.tcl $(call stage_patch,place) flow/scan_chains.tcl $(FLOW_COMMON) $(PNR)/2_pdn.odb
 
 $(STAMPS)/repair.sha: $(PNR)/3_place.odb FORCE
-	@$(STAMP) $@ flow/repair.tcl flow/scan_tree.tcl $(FLOW_COMMON) $(PNR)/3_place.odb
+	@$(STAMP) $@ flow/repair.tcl $(call stage_patch,repair) flow/scan_tree.tcl $(FLOW_COMMON) $(PNR)/3_place.odb
+
+# a variant's patched scripts, written before any stage is stamped
+$(PATCHED_DIR)/flow/%.tcl: flow/%.tcl flow/$(VARIANT)/%.patch
+	@mkdir -p $(@D)
+	patch -s -p1 -o - < flow/$(VARIANT)/$*.patch > $@
+
+$(PATCHED_DIR)/eco/%.tcl: eco/%.tcl eco/$(VARIANT)/%.patch
+	@mkdir -p $(@D)
+	patch -s -p1 -o - < eco/$(VARIANT)/$*.patch > $@
+
+$(foreach stage,floorplan pdn place repair cts route eco finish,\
+	$(eval $(STAMPS)/$(stage).sha: $(call patched_copies,$(call stage_patch,$(stage)))))
 
 $(PNR)/1_floorplan.odb: $(STAMPS)/floorplan.sha
 $(PNR)/2_pdn.odb: $(STAMPS)/pdn.sha
@@ -71,27 +107,28 @@ $(PNR)/%.odb:
 	@mkdir -p $(LOGS) $(REPORTS)
 	@echo "openroad: $(call stage_script,$*), log in $(LOGS)/$*.log"
 	@start=$$(date +%s); \
-	$(FLOW_ENV) $(OPENROAD) $(call stage_script,$*) > $(LOGS)/$*.log 2>&1 || { tail -20 $(LOGS)/$*.log; exit 1; }; \
+	$(FLOW_ENV) $(call run_script,$(call stage_script,$*)) > $(LOGS)/$*.log 2>&1 || { tail -20 $(LOGS)/$*.log; exit 1; }; \
 	echo "$* $$(( $$(date +%s) - start )) s" | tee $(LOGS)/$*.time
 
 # clock tree, routing and finishing
 cts: $(PNR)/5_cts.odb
 route: $(PNR)/6_route.odb
 eco: $(PNR)/6_eco.odb
-finish: $(PNR)/7_final.gds runs/final_layout.png
+LAYOUT_PICTURE := runs/final_layout$(if $(VARIANT),_$(VARIANT)).png
+finish: $(PNR)/7_final.gds $(LAYOUT_PICTURE)
 
 $(STAMPS)/cts.sha: $(PNR)/4_repair.odb FORCE
-	@$(STAMP) $@ flow/cts.tcl $(FLOW_COMMON) $(PNR)/4_repair.odb
+	@$(STAMP) $@ flow/cts.tcl $(call stage_patch,cts) $(FLOW_COMMON) $(PNR)/4_repair.odb
 
 $(STAMPS)/route.sha: $(PNR)/5_cts.odb FORCE
-	@$(STAMP) $@ flow/route.tcl $(FLOW_COMMON) $(PNR)/5_cts.odb
+	@$(STAMP) $@ flow/route.tcl $(call stage_patch,route) $(FLOW_COMMON) $(PNR)/5_cts.odb
 
 # timing ECO on the routed database with extracted wires, then fill and the final views
 $(STAMPS)/eco.sha: $(PNR)/6_route.odb FORCE
-	@$(STAMP) $@ flow/eco.tcl flow/extract.tcl $(FLOW_COMMON) $(PNR)/6_route.odb
+	@$(STAMP) $@ flow/eco.tcl $(call stage_patch,eco) flow/extract.tcl $(FLOW_COMMON) $(PNR)/6_route.odb
 
 $(STAMPS)/finish.sha: $(PNR)/6_eco.odb FORCE
-	@$(STAMP) $@ flow/finish.tcl $(FLOW_COMMON) $(PNR)/6_eco.odb
+	@$(STAMP) $@ flow/finish.tcl $(call stage_patch,finish) $(FLOW_COMMON) $(PNR)/6_eco.odb
 
 $(PNR)/5_cts.odb: $(STAMPS)/cts.sha
 $(PNR)/6_route.odb: $(STAMPS)/route.sha
@@ -117,11 +154,11 @@ $(PNR)/klayout.lyt: $(KIT)/libs.tech/klayout/tech/sg13g2.lyt
 # the SRAMs' own GDS holds four empty edge and corner cells each
 $(PNR)/7_final.gds: $(PNR)/7_final.odb $(PNR)/klayout.lyt
 	@echo "klayout: $@, log in $(LOGS)/7_final_gds.log"
-	GDS_ALLOW_EMPTY='RM_IHPSG13_[12]P_BITKIT_16x2_(EDGE_TB|CORNER|LE_con_corner|LE_con_edge_lr)$$' klayout -zz -rd design_name=bhs_slice -rd in_def=$(PNR)/7_final.def -rd in_files="$(KIT_GDS)" \
+	GDS_ALLOW_EMPTY='RM_IHPSG13_[12]P_BITKIT_16x2_(EDGE_TB|CORNER|LE_con_corner|LE_con_edge_lr)$$' klayout -zz -rd design_name=$(TOP) -rd in_def=$(PNR)/7_final.def -rd in_files="$(KIT_GDS)" \
 		-rd seal_file= -rd out_file=$@ -rd tech_file=$(PNR)/klayout.lyt -rd layer_map=$(KIT_MAP) \
 		-r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/7_final_gds.log 2>&1 || { tail -20 $(LOGS)/7_final_gds.log; exit 1; }
 
-runs/final_layout.png: $(PNR)/7_final.odb
+$(LAYOUT_PICTURE): $(PNR)/7_final.odb
 	cp $(PNR)/7_final.png $@
 
 # 133 MHz revision
@@ -135,23 +172,25 @@ GDS_ENV = GDS_ALLOW_EMPTY='RM_IHPSG13_[12]P_BITKIT_16x2_(EDGE_TB|CORNER|LE_con_c
 
 define eco_round
 $(STAMPS)/eco133_round_$(1).sha: $(call eco_input,$(1)) FORCE
-	@$$(STAMP) $$@ eco/round_$(1).tcl eco/common.tcl eco/settings.tcl flow/extract.tcl $$(FLOW_COMMON) $(call eco_input,$(1))
+	@$$(STAMP) $$@ eco/round_$(1).tcl eco/common.tcl eco/settings.tcl flow/extract.tcl $$(FLOW_COMMON) $$(ECO_PATCHES) \
+		$(call eco_input,$(1))
 
 $(ECO133)/round_$(1).odb: $(STAMPS)/eco133_round_$(1).sha
 	@mkdir -p $(ECO133)
 	@echo "openroad: eco/round_$(1).tcl, log in $(ECO133)/round_$(1).log"
 	@start=$$$$(date +%s); \
-	ECO_IN=$(call eco_input,$(1)) ECO_OUT=$$@ $$(OPENROAD) eco/round_$(1).tcl > $(ECO133)/round_$(1).log 2>&1 \
+	ECO_IN=$(call eco_input,$(1)) ECO_OUT=$$@ $$(call run_script,eco/round_$(1).tcl) > $(ECO133)/round_$(1).log 2>&1 \
 		|| { tail -20 $(ECO133)/round_$(1).log; exit 1; }; \
 	echo "eco133 round $(1) $$$$(( $$$$(date +%s) - start )) s" | tee $(ECO133)/round_$(1).time
 
 $(ECO133)/round_$(1).gds: $(ECO133)/round_$(1).odb $(ECO133)/klayout.lyt
 	@echo "klayout: $$@, log in $(ECO133)/round_$(1)_gds.log"
-	$$(GDS_ENV) klayout -zz -rd design_name=bhs_slice -rd in_def=$(ECO133)/round_$(1).def -rd in_files="$$(KIT_GDS)" \
+	$$(GDS_ENV) klayout -zz -rd design_name=$(TOP) -rd in_def=$(ECO133)/round_$(1).def -rd in_files="$$(KIT_GDS)" \
 		-rd seal_file= -rd out_file=$$@ -rd tech_file=$(ECO133)/klayout.lyt -rd layer_map=$$(KIT_MAP) \
 		-r $$(FLOW_HOME)/util/def2stream.py > $(ECO133)/round_$(1)_gds.log 2>&1 || { tail -20 $(ECO133)/round_$(1)_gds.log; exit 1; }
 endef
 $(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round))))
+$(foreach round,$(ECO_ROUNDS),$(STAMPS)/eco133_round_$(round).sha): $(call patched_copies,$(ECO_PATCHES))
 
 $(ECO133)/klayout.lyt: $(KIT)/libs.tech/klayout/tech/sg13g2.lyt
 	@mkdir -p $(ECO133)
@@ -172,16 +211,25 @@ eco133: $(ECO133)/final.odb $(ECO133)/final.gds
 # without stamps every stage runs again, so nothing is deleted while another make may read it
 # then every 133 MHz round in order, its sign-off and its own checks
 # SIGNOFF_FLAGS="--record --release" gives the release run
+# the four-tap block's two revisions come first, then the five-tap derivative's
 SIGNOFF_FLAGS ?= --record
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG_133 := signoff/$(TOP)_133.toml
 signoff:
+	$(MAKE) revisions; base=$$?; \
+	$(MAKE) VARIANT=t5 revisions; derivative=$$?; \
+	echo "make signoff: bhs_slice $$base, bhs_slice_t5 $$derivative"; \
+	exit $$(( base || derivative ))
+
+revisions:
 	rm -f $(STAMPS)/*.sha
 	$(MAKE) finish
-	signoff run signoff/bhs_slice.toml $(SIGNOFF_FLAGS); verdict=$$?; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); verdict=$$?; \
 	$(MAKE) own-checks; checks=$$?; \
 	$(MAKE) eco133; eco=$$?; \
-	signoff run signoff/bhs_slice_133.toml $(SIGNOFF_FLAGS); verdict133=$$?; \
+	signoff run $(SIGNOFF_CONFIG_133) $(SIGNOFF_FLAGS); verdict133=$$?; \
 	$(MAKE) own-checks-133; checks133=$$?; \
-	echo "make signoff: 128 MHz sign-off $$verdict, own checks $$checks; 133 MHz ECO $$eco, sign-off $$verdict133, own checks $$checks133"; \
+	echo "make signoff: $(TOP) 128 MHz sign-off $$verdict, own checks $$checks; 133 MHz ECO $$eco, sign-off $$verdict133, own checks $$checks133"; \
 	exit $$(( verdict || checks || eco || verdict133 || checks133 ))
 
 # placement picture
@@ -193,7 +241,7 @@ picture: $(PNR)/4_repair.odb
 # constraints on the placed netlist: a name that matches nothing or an unconstrained endpoint fails
 CONSTRAINTS_LOG ?= $(LOGS)/check_constraints.log
 check-constraints: $(PNR)/3_place.odb
-	$(FLOW_ENV) $(OPENROAD) flow/check_constraints.tcl > $(CONSTRAINTS_LOG) 2>&1 \
+	$(FLOW_ENV) $(call run_script,flow/check_constraints.tcl) > $(CONSTRAINTS_LOG) 2>&1 \
 		|| { tail -20 $(CONSTRAINTS_LOG); exit 1; }
 	@if grep '\[WARNING STA-' $(CONSTRAINTS_LOG); then \
 		echo "check-constraints: the SDC names objects that do not exist" >&2; exit 1; fi
@@ -201,7 +249,7 @@ check-constraints: $(PNR)/3_place.odb
 
 # floorplan and scan targets
 check-floorplan: $(PNR)/1_floorplan.odb $(PNR)/3_place.odb
-	$(OPENROAD) scripts/check_floorplan.tcl
+	$(call run_script,scripts/check_floorplan.tcl)
 
 check-floorplan-selftest: $(PNR)/1_floorplan.odb $(PNR)/3_place.odb
 	scripts/check_floorplan_selftest.sh
@@ -213,22 +261,30 @@ ci-flow: place check-constraints check-floorplan check-floorplan-selftest check-
 cases:
 	python3 model/make_cases.py --period 7.8125 --out tests/cases/p7812
 	python3 model/make_cases.py --period 7.519 --out tests/cases/p7519
+	python3 model/make_cases.py --taps 5 --period 7.8125 --out tests/cases/t5/p7812
+	python3 model/make_cases.py --taps 5 --period 7.519 --out tests/cases/t5/p7519
 
 # sign-off groups that need only the sources, then the placed database's constraints
-SIGNOFF := signoff run signoff/bhs_slice.toml
+SIGNOFF := signoff run $(SIGNOFF_CONFIG)
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_function
 
 # the 133 MHz revision's testbench on the RTL, with the 7.519 ns cases
 ci-function-133:
-	signoff run signoff/bhs_slice_133.toml --only design,bench --out $(BUILD)/signoff/ci_function_133
+	signoff run $(SIGNOFF_CONFIG_133) --only design,bench --out $(BUILD)/signoff/ci_function_133
+
+# the five-tap derivative's testbench at both periods, and its flow through global placement
+ci-derivative:
+	signoff run signoff/bhs_slice_t5.toml --only lock,design,bench --out build/t5/signoff/ci_function
+	signoff run signoff/bhs_slice_t5_133.toml --only design,bench --out build/t5/signoff/ci_function_133
+	$(MAKE) VARIANT=t5 place check-constraints check-floorplan check-pin-order ci-early
 
 ci-early: $(PNR)/3_place.odb
 	$(SIGNOFF) --early $(PNR)/3_place.odb --out $(BUILD)/signoff/ci_early
 
 # continuous integration, as the README gives it
-ci: ci-function ci-function-133 ci-flow ci-early
+ci: ci-function ci-function-133 ci-flow ci-early ci-derivative
 
 # the project's own checks
 include scripts/own_checks.mk

@@ -5,7 +5,8 @@ bhs_slice design review
 Each fault that the reviews of the plan showed with a worked case is listed below,
 with its severity, the fix now in the specification (or the reason for none) and
 the test or run that covers it. Rows S1 to S6 come from the second review, and
-their fixes replaced parts of the first.
+their fixes replaced parts of the first. Rows D1 to D4 come from the review of the
+five-tap derivative ``bhs_slice_t5``.
 
 .. list-table::
    :header-rows: 1
@@ -229,3 +230,49 @@ their fixes replaced parts of the first.
        are held and written only when ``cfg_last`` arrives on the expected last
        word.
      - testbench run +test=config (short, long and unknown packets)
+   * - D1
+     - The four-product sum had 1.000 ns of slack at 7.8125 ns (place_03), about
+       0.71 ns at 7.519 ns. A fifth 21-bit operand costs an estimated 0.4 to
+       0.8 ns, and the ECO cannot add a register, so a stage decided from a
+       128 MHz report could leave 133 MHz out of reach.
+     - serious
+     - The five-tap netlist is judged on a placed and repaired run at 7.519 ns
+       before it is frozen. A stage, if needed, goes between the product
+       registers and the output register, since the multipliers and the
+       SRAM-read-to-filter path get none.
+     - placement repair at 7.519 ns with the worst path of each class
+       (t5_place_01), instances touched by the derivative's 133 MHz round
+       (t5_full_01)
+   * - D2
+     - The released tree used 2.933 of 3.0 ns and 0.576 of 0.6 ns. About 150 um
+       more to the farthest sinks is most of one trunk stage, so the same
+       construction could reach about 3.03 ns, and the ECO cannot rebuild the
+       tree.
+     - serious
+     - A tree budget stage by stage from the released block's measured
+       arrivals, aiming at 2.8 ns and 0.55 ns, and a routed trial tree in the
+       new outline measured at every sink, macro clock pins included.
+     - clock check on the derivative's routed trial (t5_tree_01) and final
+       layout (t5_full_01)
+   * - D3
+     - The derivative's outline, tap points and cases would go into files that
+       the four-tap stages hash, so the released databases would be rebuilt
+       differently and ECO round 1 would no longer apply to them.
+     - serious
+     - The derivative's values live in overlays beside the released settings
+       files, read through ``flow/variant.tcl``, its cases in their own folder,
+       and it builds into its own folder.
+     - warm build with no four-tap stage redone and the four-tap netlist byte
+       for byte that of release 1.1 (t5_synth_01), MD5 sums of the four-tap
+       databases in the release run
+   * - D4
+     - A host written for the four-tap format sends one data word per
+       coefficient set to a five-tap slice. The set is not written, the macros
+       keep their power-up contents and the paths filter with undefined taps,
+       and two cells named ``bhs_slice`` with different outlines reach the chip.
+     - serious
+     - The derivative carries the cell name ``bhs_slice_t5`` in every view, and
+       status word 0 bits 15:8 read 5 at five taps (0 at four, so the four-tap
+       netlist is unchanged). A four-tap packet is bad and is counted.
+     - five-tap testbench (four-tap packet, bad-packet count and length field),
+       cell names in the netlist, database and GDS (t5_full_01)

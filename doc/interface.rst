@@ -498,6 +498,10 @@ each counted once in ``bad_packets`` at the edge that accepts the word named.
      - that word
      - up to and including the next ``cfg_last``
 
+At ``TAPS`` = 5 a coefficient write in the four-tap format (one data word, with
+``cfg_last``) is the second case, so the set is not written and ``bad_packets`` rises
+by one.
+
 A bad packet writes nothing, arms nothing and requests no status. A plan write
 whose header is rejected because a swap is armed is consumed up to its
 ``cfg_last`` and counted only in ``rejected_plan_writes``, whatever its length.
@@ -518,7 +522,7 @@ loaded at edge e - 1 or earlier.
      - Content
    * - 0
      - [31:24] 0x84, [23:19] zero, [18] ``swap_armed``, [17] ``active_bank``,
-       [16] ``plan_active``, [15:8] zero, [7:0] ``current_entry``.
+       [16] ``plan_active``, [15:8] filter length, [7:0] ``current_entry``.
    * - 1
      - Last epoch time [31:0].
    * - 2
@@ -528,6 +532,10 @@ loaded at edge e - 1 or earlier.
    * - 4
      - [31:16] ``epoch_count``, [15:8] zero, [7:0] flags: [0] ``short_dwell``,
        [1] ``dwell_dropped``, [2] ``swap_done``, [7:3] zero.
+
+The filter length field reads ``TAPS`` in a derivative (5 in ``bhs_slice_t5``) and zero
+at ``TAPS`` = 4, so that the released block's status format is unchanged. A host can
+tell the coefficient packet format from it.
 
 ``current_entry`` is the index of the entry whose dwell started at the last
 boundary. It is loaded at each boundary edge B (0 at E + 32) and is 0 after a

@@ -909,6 +909,153 @@ higher on the same database. The rounds' own targets in ``eco/settings.tcl`` add
 difference.
 
 
+Five-tap derivative
+===================
+
+``bhs_slice_t5`` is the block built with ``TAPS`` = 5. Its RTL, flow scripts and ECO
+scripts are those of ``bhs_slice``, its ports, pin edges and pin order are the same,
+and it is signed off at 128 MHz and taken to 133 MHz by a timing ECO on its routed
+database under the same rules. The four-tap block stays as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - ``bhs_slice``
+     - ``bhs_slice_t5``
+   * - cell name in every view
+     - ``bhs_slice``
+     - ``bhs_slice_t5``
+   * - coefficient macro
+     - RM_IHPSG13_1P_256x32_c2_bm_bist, 416.64 x 118.78 um, 32 bits used
+     - RM_IHPSG13_1P_256x48_c2_bm_bist, 596.48 x 118.78 um, 40 of 48 bits used
+   * - coefficient write packet
+     - header and one data word
+     - header and two data words, written once both have arrived
+   * - status word 0, bits 15:8
+     - 0
+     - 5
+   * - filter per path
+     - 8 multipliers, 4 products summed in 20 bits
+     - 10 multipliers, 5 products summed in 21 bits
+   * - latency, west pins to east pins
+     - 8 + D cycles
+     - 8 + D cycles
+   * - logic cells at synthesis
+     - 31,926 (estimate 30,000)
+     - 37,774 (estimate 36,500, limit 73,000)
+   * - macro area
+     - 0.956 mm²
+     - 1.041 mm²
+   * - die
+     - 2140.80 x 1436.40 um
+     - 2253.60 x 1512.00 um
+   * - core
+     - 2120.64 x 1413.72 um
+     - 2233.44 x 1489.32 um
+
+Bits 47:40 of each coefficient word are written as zero and their read data is not
+used. The sum before rounding is 21 bits wide (18-bit products and three bits of
+growth), and the filter rounds, shifts by 6 and saturates to 10 bits as at four taps.
+A coefficient write in the four-tap format is a bad packet in the derivative (see the
+interface specification, section Packet checks), and the filter length in status word 0
+lets a host tell the two formats apart.
+
+Build
+-----
+
+The define ``BHS_TAPS`` sets ``TAPS`` and ``BHS_T5`` gives the top module its name, so
+the synthesized netlist, the database, the DEF, the GDS top cell and the hand-off views
+all carry ``bhs_slice_t5``. ``make VARIANT=t5`` builds the derivative into
+``build/t5``. Its stages run the released stage and ECO scripts through
+``flow/variant.tcl``, which reads ``flow/t5/settings.tcl`` after ``flow/settings.tcl``
+and ``eco/t5/settings.tcl`` after ``eco/settings.tcl``, and links ``bhs_slice_t5``. The
+four-tap stages hash exactly the inputs that they hashed at release 1.1, so a change
+made for the derivative rebuilds none of them. The derivative's test cases lie in
+``tests/cases/t5``.
+
+Synthesis maps the derivative's logic at 7.519 ns, the period that its frozen netlist
+must reach after the ECO (run t5_synth_01). The netlist was judged on a placed and
+repaired run at 7.519 ns at the slow corner, with scan flops, clock gates, derates and
+uncertainty (run t5_place_01). The five-input sum kept +1.80 ns there, so it gets no
+register stage, and every class of path had positive slack. The worst was the
+delay-line read into the tap registers (+0.10 ns), the path that the four-tap block's
+ECO round also closed. The netlist was frozen as synthesized.
+
+Outline
+-------
+
+The outline follows the four-tap block's rule from the derivative's scan netlist: its
+721,104 um² of cells and 1,041,188 um² of macros at 53% give a core of 3.325 mm², and
+at 1.5:1 a width of 2233.44 um (to the 0.48 um site) and a height of 1489.32 um (to the
+3.78 um row). With the same margins of 10.08 um and 11.34 um the die is
+2253.60 x 1512.00 um (3.407 mm²), and the utilization at the floorplan is 52.98%. The
+floorplan places the macros as in ``bhs_slice``: lanes with path 0 to the north, the
+delay-line macro west of the coefficient macro at the top of each lane, the plan macros
+in the south band, and the pins in the same order on the same edges
+(``doc/pin_order_t5.csv``).
+
+Clock budget
+------------
+
+The caps are those of section Clocking, 3.0 ns of insertion and 0.6 ns of skew over all
+sinks at the slow corner. The derivative aims at 2.8 ns and 0.55 ns. The budget below
+starts from the four-tap block's measured arrivals on its signed-off layout, stage by
+stage along its latest register path, by ``scripts/clock_stages.tcl`` at the slow corner
+without derates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Stage, slow corner
+     - ``bhs_slice`` measured (ns)
+     - ``bhs_slice_t5`` budget (ns)
+     - ``bhs_slice_t5`` trial (ns)
+   * - port driver and trunk, five sg13g2_buf_16 to the hub
+     - 0.583
+     - 0.60
+     - 0.575
+   * - root of the register tree at the hub
+     - 0.212
+     - 0.21
+     - 0.211
+   * - lane branches, levels 1 to 4
+     - 1.404
+     - 1.40
+     - 1.269
+   * - last branch levels
+     - 0.474
+     - 0.35
+     - 0.483
+   * - leaf
+     - 0.260
+     - 0.20
+     - 0.259
+   * - latest register without a clock gate
+     - 2.933
+     - 2.76
+     - 2.797
+   * - clock gate (sg13g2_slgcp_1)
+     - 0.270
+     - 0.27
+     - 0.213
+   * - gated tree below the gate
+     - 0.967
+     - 0.95
+     - 1.252
+   * - latest register behind a clock gate
+     - 2.763
+     - 2.76
+     - 2.988
+
+The four-tap block's latest register hangs on a leaf below a lane 3 delay-line macro,
+whose last branch wire goes round the macro, so the budget takes 0.18 ns out of its last
+branch levels and leaf. The trial is the routed trial tree of run t5_tree_01, in the derivative's
+outline.
+
+
 Verification
 ============
 
@@ -940,6 +1087,14 @@ only from edge q + 1 of the first sample reset. The rules it needs are these.
 The port-level timing that the model follows is given in the interface
 specification, section Timing at the ports, and the outcomes of requests that meet
 in its section Requests that meet.
+
+The same testbench and runs test ``bhs_slice_t5``, built with ``BHS_TAPS`` = 5 and
+``BHS_T5``, against cases that the model writes at five taps into ``tests/cases/t5``.
+These add a set with only tap 4 non-zero, tap 0 at unity, five large taps at both
+rails, a sum beyond 18 bits, a coefficient switch on the marked sample, a set that is
+written only with its last word, and two coefficient writes in the four-tap format,
+which must write nothing and raise ``bad_packets``. Word 0 of every status reply is
+compared whole, so the filter length field is checked in each.
 
 
 Results

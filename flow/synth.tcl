@@ -24,15 +24,23 @@ if {[info exists ::env(TAPS)] && $::env(TAPS) ne ""} {
   lappend defines -D BHS_TAPS=$::env(TAPS)
 }
 
+# a derivative's cell name
+set top [expr {[info exists ::env(TOP)] && $::env(TOP) ne "" ? $::env(TOP) : "bhs_slice"}]
+if {$top eq "bhs_slice_t5"} {
+  lappend defines -D BHS_T5
+} elseif {$top ne "bhs_slice"} {
+  error "synth: the RTL has no top named $top"
+}
+
 # elaboration
 set sources [lsort [glob rtl/bhs_*.sv]]
 set sources [concat rtl/bhs_pkg.sv [lsearch -all -inline -not -exact $sources rtl/bhs_pkg.sv]]
-read_slang {*}$defines --ignore-assertions --top bhs_slice {*}$sources
-hierarchy -check -top bhs_slice
+read_slang {*}$defines --ignore-assertions --top $top {*}$sources
+hierarchy -check -top $top
 check -assert
 
 # generic synthesis
-synth -flatten -top bhs_slice -noabc -booth -extra-map +/choices/kogge-stone.v
+synth -flatten -top $top -noabc -booth -extra-map +/choices/kogge-stone.v
 splitnets
 renames -wire t:*DFF*
 
@@ -87,4 +95,4 @@ puts $stat "macros [count t:RM_IHPSG13_*]"
 puts $stat "macro_area_um2 [area t:RM_IHPSG13_*]"
 close $stat
 
-write_verilog -noattr -noexpr -nohex -nodec $build_dir/bhs_slice.v
+write_verilog -noattr -noexpr -nohex -nodec $build_dir/$top.v

@@ -1,5 +1,4 @@
 PATHS = 4
-TAPS = 4
 CHANNELS = 24
 REF_PERIOD_PS = 50000
 EDGE_MARGIN_PS = 1000
@@ -10,7 +9,11 @@ OPCODE_PLAN = 0x01
 OPCODE_COEFFICIENTS = 0x02
 OPCODE_SWAP = 0x03
 OPCODE_STATUS = 0x04
-PACKET_WORDS = {OPCODE_PLAN: 5, OPCODE_COEFFICIENTS: 2, OPCODE_SWAP: 3, OPCODE_STATUS: 1}
+
+
+def packet_words(filter_taps):
+    coefficient_words = 3 if filter_taps > 4 else 2
+    return {OPCODE_PLAN: 5, OPCODE_COEFFICIENTS: coefficient_words, OPCODE_SWAP: 3, OPCODE_STATUS: 1}
 
 
 class CaseError(Exception):
@@ -52,10 +55,10 @@ def encode_coefficients(taps):
     return word
 
 
-def decode_coefficients(word):
+def decode_coefficients(word, filter_taps):
     if word is None:
         return None
-    return [to_signed(word >> (8 * index), 8) for index in range(TAPS)]
+    return [to_signed(word >> (8 * index), 8) for index in range(filter_taps)]
 
 
 class PlanEntry:
@@ -167,21 +170,22 @@ class Meta:
 
 
 class Lane:
-    def __init__(self):
+    def __init__(self, filter_taps, sum_stage):
         self.staged_delay = 0
         self.staged_guard = 0
         self.staged_route_valid = 0
-        self.staged_coefficients = [0] * TAPS
+        self.staged_coefficients = [0] * filter_taps
         self.queue = []
         self.owner = None
         self.history = {}
         self.read_word = ZERO_WORD
         self.read_meta = Meta()
-        self.taps = [0] * TAPS
+        self.taps = [0] * filter_taps
         self.tap_meta = Meta()
-        self.coefficients = [0] * TAPS
+        self.coefficients = [0] * filter_taps
         self.product = (0, Meta())
-        self.total = (0, Meta())
+        # the sum register, and with the sum stage the register behind it
+        self.sums = [(0, Meta())] * (2 if sum_stage else 1)
         self.guard_count = 0
         self.out_data = 0
         self.out_valid = 0
@@ -189,7 +193,7 @@ class Lane:
         self.out_bank = 0
 
     def output_stage(self):
-        value, meta = self.total
+        value, meta = self.sums[0]
         count = meta.guard if meta.marker else self.guard_count
         zero = count > 0
         self.guard_count = count - 1 if count > 0 else 0
@@ -200,7 +204,7 @@ class Lane:
             self.out_bank = meta.bank
 
     def filter_stages(self):
-        self.total = self.product
+        self.sums = self.sums[1:] + [self.product]
         self.product = (filter_output(self.coefficients, self.taps), self.tap_meta)
         self.taps = [self.read_word.sample] + self.taps[:-1]
         self.tap_meta = self.read_meta
@@ -258,7 +262,7 @@ STATUS_FIELDS = {
 
 
 class SampleState:
-    def __init__(self):
+    def __init__(self, filter_taps, sum_stage):
         self.flag_stages = [0, 0, 0, 0]
         self.ref_copy = [0, 0]
         self.last_seen = 0
@@ -292,7 +296,7 @@ class SampleState:
         self.coefficient_stagings = {}
 
         self.pipe = [[ZERO_WORD] * PATHS for _ in range(4)]
-        self.lanes = [Lane() for _ in range(PATHS)]
+        self.lanes = [Lane(filter_taps, sum_stage) for _ in range(PATHS)]
 
         self.cfg_ready = 0
         self.parser = "idle"
@@ -335,8 +339,13 @@ class Outputs:
 
 
 class Model:
-    def __init__(self, period_fs, ref_phase_ps):
+    def __init__(self, period_fs, ref_phase_ps, filter_taps=4, sum_stage=False):
         self.clocks = Clocks(period_fs, ref_phase_ps)
+        self.filter_taps = filter_taps
+        self.sum_stage = sum_stage
+        self.packet_words = packet_words(filter_taps)
+        # status word 0 gives the filter length in [15:8] except at four taps
+        self.status_taps = 0 if filter_taps == 4 else filter_taps
         self.edge = 0
         self.plan = [[None] * 256 for _ in range(2)]
         self.coefficients = [[None] * 256 for _ in range(PATHS)]
@@ -447,10 +456,10 @@ class Model:
             if edge + 1 in self.memory_writes:
                 self.memory_writes[edge + 1] = [(target, index, None)
                                                 for target, index, value in self.memory_writes[edge + 1]]
-            self.state = SampleState()
+            self.state = SampleState(self.filter_taps, self.sum_stage)
             self.trace.append((edge, "sample_reset", None))
         elif previous_sync == 0 or self.reset_sync[1] == 0:
-            self.state = SampleState()
+            self.state = SampleState(self.filter_taps, self.sum_stage)
         else:
             self.state = None
         self.outputs = Outputs(self.state)
@@ -475,7 +484,7 @@ class Model:
                 flag_bits |= state.flags[name] << bit
         words = [
             0x84 << 24 | state.swap_armed << 18 | state.active_bank << 17 | state.plan_active << 16
-            | state.current_entry,
+            | self.status_taps << 8 | state.current_entry,
             state.last_time & 0xFFFFFFFF,
             (state.last_time >> 32) & 0xFFFF,
             state.bad << 16 | state.rejected,
@@ -576,7 +585,8 @@ class Model:
                 state.coefficient_stagings[edge + 1] = [None] * PATHS
             else:
                 state.coefficient_stagings[edge + 1] = [
-                    decode_coefficients(self.coefficients[path][phases[path]]) for path in range(PATHS)]
+                    decode_coefficients(self.coefficients[path][phases[path]], self.filter_taps)
+                    for path in range(PATHS)]
         fetched = state.coefficient_stagings.pop(edge, None)
 
         # router capture
@@ -693,13 +703,13 @@ class Model:
                 self.trace.append((edge, "plan_rejected", data & 0xFF))
                 state.parser = "idle" if last else "discard"
                 return request, arm
-            if opcode not in PACKET_WORDS:
+            if opcode not in self.packet_words:
                 self._bad(edge, state, last)
                 return request, arm
             state.packet = [data]
         else:
             state.packet.append(data)
-        expected = PACKET_WORDS[state.packet[0] >> 24]
+        expected = self.packet_words[state.packet[0] >> 24]
         count = len(state.packet)
         if count < expected:
             if last:
@@ -721,8 +731,10 @@ class Model:
             self.trace.append((edge, "plan_write", (shadow_bank, header & 0xFF)))
         elif opcode == OPCODE_COEFFICIENTS:
             path = (header >> 8) & 3
+            # taps 0 to 3 are in the first data word and tap 4 in [7:0] of the second
+            value = data if len(state.packet) == 2 else state.packet[1] | (data & 0xFF) << 32
             self.memory_writes.setdefault(edge + 1, []).append(
-                (self.coefficients[path], header & 0xFF, data))
+                (self.coefficients[path], header & 0xFF, value))
             self.trace.append((edge, "coefficient_write", (path, header & 0xFF)))
         elif opcode == OPCODE_SWAP:
             arm = state.packet[1] | (state.packet[2] & 0xFFFF) << 32

@@ -291,7 +291,10 @@ module bhs_config
   assign snapshot = sender_free && status_wanted;
   assign status_next = status_word + 3'd1;
 
-  assign status_first = {OP_STATUS_REPLY, 5'd0, swap_armed, active_bank, plan_active, 8'h00, current_entry};
+  // the filter length is reported by the derivatives alone, so the four-tap netlist keeps its zero field
+  localparam logic [7:0] STATUS_TAPS = (TAPS == 4) ? 8'd0 : 8'(TAPS);
+
+  assign status_first = {OP_STATUS_REPLY, 5'd0, swap_armed, active_bank, plan_active, STATUS_TAPS, current_entry};
 
   always_comb begin
     case (status_next)

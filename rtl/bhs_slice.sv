@@ -1,4 +1,10 @@
+// the five-tap derivative is built under its own cell name, so that the two outlines and
+// packet formats cannot be mixed up at the chip
+`ifdef BHS_T5
+module bhs_slice_t5
+`else
 module bhs_slice
+`endif
   import bhs_pkg::*;
 (
   input  logic         clk_sample,

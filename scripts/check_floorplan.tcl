@@ -2,6 +2,7 @@ set pnr [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
 set floorplan_db [expr {[info exists ::env(CHECK_FLOORPLAN)] ? $::env(CHECK_FLOORPLAN) : "$pnr/1_floorplan.odb"}]
 set placed_db [expr {[info exists ::env(CHECK_PLACED)] ? $::env(CHECK_PLACED) : "$pnr/3_place.odb"}]
 set settings [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS) : "flow/settings.tcl"}]
+set taps [expr {[info exists ::env(CHECK_TAPS)] && $::env(CHECK_TAPS) ne "" ? $::env(CHECK_TAPS) : 4}]
 set failures 0
 
 proc fail {message} {
@@ -44,6 +45,25 @@ foreach name $required {
     puts "check_floorplan: FAIL settings $settings do not set $name"
     exit 1
   }
+}
+
+# coefficient macro of the build's filter length
+# a coefficient set is 8 bits a tap, held by the narrowest of the coefficient masters that fits it
+if {![string is integer -strict $taps] || $taps < 1} {
+  puts "check_floorplan: FAIL filter length $taps is not a number of taps"
+  exit 1
+}
+set coef_master ""
+foreach master $coef_masters {
+  if {[regexp {_\d+x(\d+)_} $master -> bits] && $bits >= 8 * $taps &&
+      ($coef_master eq "" || $bits < $coef_bits)} {
+    set coef_master $master
+    set coef_bits $bits
+  }
+}
+if {$coef_master eq ""} {
+  puts "check_floorplan: FAIL no coefficient master of $coef_masters holds $taps taps"
+  exit 1
 }
 
 # settings: layers
@@ -110,6 +130,9 @@ section "macros" {
       lappend kinds [list delay $inst]
     } elseif {[lsearch -exact $coef_masters $master] >= 0} {
       lappend kinds [list coef $inst]
+      if {$master ne $coef_master} {
+        fail "coefficient macro [$inst getName] is $master, expected $coef_master at $taps taps"
+      }
     } elseif {$master eq $plan_master} {
       lappend kinds [list plan $inst]
     } elseif {[[$inst getMaster] isBlock]} {
@@ -160,6 +183,7 @@ section "macros" {
       if {$orient ne "R0"} {
         fail "lane macro $name is $orient, expected R0 with its pins facing down"
       }
+      set lane_box($kind,$index) $box
       set lane_top($index) [expr {[info exists lane_top($index)] ? max($lane_top($index), [$box yMax]) : [$box yMax]}]
       set lane_bottom($index) [expr {[info exists lane_bottom($index)] ? min($lane_bottom($index), [$box yMin]) : [$box yMin]}]
     }
@@ -174,6 +198,27 @@ section "macros" {
     }
     if {$path > 0 && $lane_top($path) >= $lane_bottom([expr {$path - 1}])} {
       fail "macros of path $path are not south of path [expr {$path - 1}]"
+    }
+  }
+
+  # delay line west of the coefficient macro, both at the top of their lane
+  # the lanes share the core above the plan macros equally, and each macro's top is snapped
+  # down to the row grid, so it lies within one row of the lane's top
+  set lane_height [expr {double([$core yMax] - $plan_top) / 4}]
+  for {set path 0} {$path < 4} {incr path} {
+    if {![info exists lane_box(delay,$path)] || ![info exists lane_box(coef,$path)]} {
+      fail "path $path lacks its delay-line or coefficient macro"
+      continue
+    }
+    if {[$lane_box(delay,$path) xMax] > [$lane_box(coef,$path) xMin]} {
+      fail "delay-line macro of path $path is not west of its coefficient macro"
+    }
+    set top [expr {[$core yMax] - round($path * $lane_height)}]
+    foreach {kind label} {delay delay-line coef coefficient} {
+      set box $lane_box($kind,$path)
+      if {[$box yMax] > $top + $grid || [$box yMax] <= $top - $row_height} {
+        fail "$label macro of path $path has its top at [microns [$box yMax]] um, not at the lane top [microns $top] um"
+      }
     }
   }
 
@@ -202,7 +247,7 @@ section "macros" {
       }
     }
   }
-  pass "macros: [llength $macros] placed, grid, orientation, order, channels and halos checked"
+  pass "macros: [llength $macros] placed, $coef_master for $taps taps, grid, orientation, lanes, channels and halos checked"
 }
 
 # pins by edge

@@ -5,7 +5,17 @@ set -euo pipefail
 pnr=${PNR_DIR:-build/pnr}
 work=$pnr/selftest
 mkdir -p "$work"
-openroad="openroad -no_init -no_splash -exit"
+openroad=${OPENROAD:-openroad -no_init -no_splash -exit}
+variant=${VARIANT:-}
+
+# SCRIPT: the words that run a script which sources flow/settings.tcl, through the variant's overlay
+script_command() {
+  if [ -n "$variant" ]; then
+    echo "VARIANT=$variant TOP=${TOP:?} VARIANT_STAGE=$1 $openroad flow/variant.tcl"
+  else
+    echo "$openroad $1"
+  fi
+}
 
 # a lane macro turned upside down
 cat > "$work/rotate.tcl" <<TCL
@@ -32,11 +42,59 @@ write_db $work/outline.odb
 TCL
 $openroad "$work/outline.tcl" > "$work/outline.log" 2>&1
 
+# the delay-line macro of path 1 east of its coefficient macro, and the coefficient macro of
+# path 2 five rows below the top of its lane
+cat > "$work/lanes.tcl" <<'TCL'
+source flow/settings.tcl
+read_db $::env(SELFTEST_DB)
+set block [ord::get_db_block]
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set row [[[lindex [$block getRows] 0] getSite] getHeight]
+
+proc lane_macro {masters path} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $masters [[$inst getMaster] getName]] >= 0 &&
+        [regexp {(\d+)} [$inst getName] -> index] && $index == $path} {
+      return $inst
+    }
+  }
+  error "no macro of $masters for path $path"
+}
+
+proc shift {inst x y} {
+  lassign [$inst getLocation] left bottom
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$left + $x}] [expr {$bottom + $y}]
+  $inst setPlacementStatus FIRM
+}
+
+set delay [lane_macro [list $delay_master] 1]
+set coef [lane_macro $coef_masters 1]
+set step [expr {[[$coef getBBox] xMax] - [[$delay getBBox] xMin] + [ord::microns_to_dbu $macro_channel]}]
+set step [expr {$site * int(ceil(double($step) / $site))}]
+shift $delay $step 0
+write_db $::env(SELFTEST_WORK)/lane_order.odb
+shift $delay -$step 0
+
+shift [lane_macro $coef_masters 2] 0 [expr {-5 * $row}]
+write_db $::env(SELFTEST_WORK)/lane_top.odb
+TCL
+if ! env SELFTEST_DB="$pnr/3_place.odb" SELFTEST_WORK="$work" $(script_command "$work/lanes.tcl") \
+    > "$work/lanes.log" 2>&1; then
+  tail -5 "$work/lanes.log" >&2
+  echo "check_floorplan self-test: could not write the moved lane macros" >&2
+  exit 1
+fi
+
 # settings that route signals on the chip's layer
 sed 's/^set signal_layers .*/set signal_layers {Metal2 TopMetal2}/' flow/settings.tcl > "$work/settings.tcl"
 if ! grep -q 'TopMetal2}' "$work/settings.tcl"; then
   echo "check_floorplan self-test: could not write the wrong settings" >&2
   exit 1
+fi
+if [ -n "$variant" ] && [ -f "flow/$variant/settings.tcl" ]; then
+  mkdir -p "$work/$variant"
+  cp "flow/$variant/settings.tcl" "$work/$variant/settings.tcl"
 fi
 
 # constraints that leave the reset ports without their bound
@@ -50,7 +108,7 @@ fi
 expect_failure() {
   local label=$1 pattern=$2 script=$3
   shift 3
-  if env "$@" $openroad "$script" > "$work/$label.log" 2>&1; then
+  if env "$@" $(script_command "$script") > "$work/$label.log" 2>&1; then
     echo "check_floorplan self-test: $script passed $label" >&2
     exit 1
   fi
@@ -66,6 +124,12 @@ expect_failure rotated_macro "expected R0" scripts/check_floorplan.tcl CHECK_PLA
 expect_failure moved_outline "is not the fixed outline" scripts/check_floorplan.tcl CHECK_FLOORPLAN="$work/outline.odb"
 expect_failure wrong_layer "outside Metal1" scripts/check_floorplan.tcl CHECK_SETTINGS="$work/settings.tcl"
 expect_failure missing_database "is missing" scripts/check_floorplan.tcl CHECK_PLACED="$work/absent.odb"
+expect_failure lane_order "is not west of its coefficient macro" scripts/check_floorplan.tcl \
+  CHECK_PLACED="$work/lane_order.odb"
+expect_failure lane_top "macro of path 2 has its top at" scripts/check_floorplan.tcl CHECK_PLACED="$work/lane_top.odb"
+other_taps=$(( ${CHECK_TAPS:-4} > 4 ? 4 : 5 ))
+expect_failure filter_length "expected RM_IHPSG13_1P_256x[0-9]*_c2_bm_bist at $other_taps taps" scripts/check_floorplan.tcl \
+  CHECK_TAPS=$other_taps
 expect_failure unbounded_reset "is unconstrained" flow/check_constraints.tcl CHECK_SDC="$work/bhs_slice.func.sdc"
 
 # constraints that name a port the design does not have
@@ -82,4 +146,4 @@ if ! grep -q "names objects that do not exist" "$work/unmatched_name.log"; then
   exit 1
 fi
 echo "check_floorplan self-test: unmatched_name rejected: $(grep -m1 'WARNING STA-' "$work/unmatched_name.log")"
-echo "check_floorplan self-test: 6 bad inputs rejected"
+echo "check_floorplan self-test: 9 bad inputs rejected"

@@ -9,7 +9,7 @@ fi
 database=$1
 folder=$2
 limit=${CLOCK_SECONDS:-600}
-openroad="openroad -no_init -no_splash -exit"
+openroad=${OPENROAD:-openroad -no_init -no_splash -exit}
 if [ ! -f "$database" ]; then
   echo "clock_check: FAIL $database is missing" >&2
   exit 1

@@ -12,6 +12,10 @@ CLOCK_SKEW_LIMIT ?= 0.6
 
 OWN_CHECKS := scan-shift xcheck clock-check scan-control utilization tm2-check
 
+# a script that sources flow/settings.tcl takes the variant's overlay through run_script, and env
+# lets it follow a command such as timeout
+run_with_settings = env $(call run_script,$(1))
+
 .PHONY: own-checks own-checks-133 own-checks-selftest $(OWN_CHECKS)
 
 own-checks:
@@ -31,13 +35,13 @@ $(CHECKS)/final.v: $(FINAL_ODB)
 		|| { tail -5 $(CHECKS)/write_netlist.log; exit 1; }
 
 scan-shift: $(FINAL_NETLIST)
-	scripts/scan_shift.sh $(FINAL_NETLIST) $(SCAN_REPORT) $(CHECKS)/scan_shift
+	TOP=$(TOP) scripts/scan_shift.sh $(FINAL_NETLIST) $(SCAN_REPORT) $(CHECKS)/scan_shift
 
 xcheck: $(FINAL_NETLIST)
-	scripts/xcheck.sh $(FINAL_NETLIST) $(CHECKS)/xcheck
+	TOP=$(TOP) scripts/xcheck.sh $(FINAL_NETLIST) $(CHECKS)/xcheck
 
 clock-check:
-	CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) OPENROAD="$(OPENROAD)" \
 		scripts/clock_check.sh $(FINAL_ODB) $(CHECKS)/clock
 
 # scan_en and scan_mode at the slow corner, on the clock check's extraction scaled as it scales it
@@ -47,15 +51,15 @@ scan-control:
 	sed "0,/^\*C_UNIT 1 PF/s//*C_UNIT 1.12 PF/" $(CHECKS)/clock/nominal.spef > $(CHECKS)/scan_control_slow.spef
 	SCAN_CONTROL_DB=$(FINAL_ODB) SCAN_CONTROL_PARASITICS=$(CHECKS)/scan_control_slow.spef \
 	SCAN_CONTROL_REPORT=$(CHECKS)/scan_control.rpt $(if $(CHECK_PERIOD),SAMPLE_PERIOD=$(CHECK_PERIOD)) \
-		timeout 600 $(OPENROAD) scripts/scan_control.tcl
+		timeout 600 $(call run_with_settings,scripts/scan_control.tcl)
 
 utilization:
 	UTILIZATION_FLOORPLAN=$(FLOORPLAN_ODB) UTILIZATION_FINAL=$(FINAL_ODB) \
 	UTILIZATION_TARGET=$(UTILIZATION_TARGET) UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) \
-		timeout 300 $(OPENROAD) scripts/utilization.tcl
+		timeout 300 $(call run_with_settings,scripts/utilization.tcl)
 
 tm2-check:
-	timeout 600 $(PYTHON) scripts/tm2_check.py $(FINAL_GDS)
+	timeout 600 $(PYTHON) scripts/tm2_check.py --top $(TOP) $(FINAL_GDS)
 
 # the 133 MHz revision takes the same checks on its own layout, and the count of instances that
 # its rounds touched; its period goes to the checks alone, since the flow's stamps read
@@ -67,5 +71,14 @@ own-checks-133:
 
 own-checks-selftest:
 	CHECKS=$(CHECKS) FINAL_ODB=$(FINAL_ODB) FINAL_GDS=$(FINAL_GDS) FLOORPLAN_ODB=$(FLOORPLAN_ODB) \
-	SCAN_REPORT=$(SCAN_REPORT) PYTHON=$(PYTHON) scripts/own_checks_selftest.sh
+	SCAN_REPORT=$(SCAN_REPORT) PYTHON=$(PYTHON) VARIANT=$(VARIANT) TOP=$(TOP) OPENROAD="$(OPENROAD)" \
+		scripts/own_checks_selftest.sh
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-touch-selftest
+
+# the floorplan check and its self-test, in the Makefile, hold the build to its own filter length
+# and run their scripts through the variant's overlay
+check-floorplan: private export CHECK_TAPS := $(TAPS)
+check-floorplan-selftest: private export CHECK_TAPS := $(TAPS)
+check-floorplan-selftest: private export VARIANT := $(VARIANT)
+check-floorplan-selftest: private export TOP := $(TOP)
+check-floorplan-selftest: private export OPENROAD := $(OPENROAD)

@@ -8,8 +8,10 @@ final_gds=${FINAL_GDS:-build/pnr/7_final.gds}
 floorplan_odb=${FLOORPLAN_ODB:-build/pnr/1_floorplan.odb}
 scan_report=${SCAN_REPORT:-build/pnr/reports/scan_chains.txt}
 python=${PYTHON:-${PYTHON_EXE:-python3}}
+top=${TOP:-bhs_slice}
+variant=${VARIANT:-}
 work=$checks/selftest
-openroad="openroad -no_init -no_splash -exit"
+openroad=${OPENROAD:-openroad -no_init -no_splash -exit}
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -19,6 +21,15 @@ for file in "$final_odb" "$final_gds" "$floorplan_odb" "$scan_report"; do
     exit 1
   fi
 done
+
+# SCRIPT: the words that run a script which sources flow/settings.tcl, through the variant's overlay
+script_command() {
+  if [ -n "$variant" ]; then
+    echo "VARIANT=$variant TOP=$top VARIANT_STAGE=$1 $openroad flow/variant.tcl"
+  else
+    echo "$openroad $1"
+  fi
+}
 
 # NAME PATTERN COMMAND...: the command must fail and print the pattern
 expect_failure() {
@@ -80,12 +91,12 @@ expect_failure clock-check-slew "clock-path pins over the slew limit" \
 # a settling budget of 1.5 ns for the scan controls
 expect_failure scan-control "scan_en .*misses its settling budget" \
   env SCAN_CONTROL_DB="$final_odb" SCAN_CONTROL_PARASITICS="$parasitics" SCAN_CONTROL_REPORT="$work/scan_control.rpt" \
-  SAMPLE_PERIOD=1.5 $openroad scripts/scan_control.tcl
+  SAMPLE_PERIOD=1.5 $(script_command scripts/scan_control.tcl)
 
 # a starting utilization that the floorplan was not sized for
 expect_failure utilization "floorplan utilization .* is not within" \
   env UTILIZATION_FLOORPLAN="$floorplan_odb" UTILIZATION_FINAL="$final_odb" UTILIZATION_TARGET=0.60 \
-  UTILIZATION_TOLERANCE=0.01 $openroad scripts/utilization.tcl
+  UTILIZATION_TOLERANCE=0.01 $(script_command scripts/utilization.tcl)
 
 # a floorplan whose die is one row taller than the fixed outline
 cat > "$work/outline.tcl" <<TCL
@@ -102,15 +113,15 @@ if ! $openroad "$work/outline.tcl" > "$work/outline.log" 2>&1; then
 fi
 expect_failure utilization-outline "floorplan die is .* not the fixed outline" \
   env UTILIZATION_FLOORPLAN="$work/outline.odb" UTILIZATION_FINAL="$final_odb" UTILIZATION_TARGET=0.53 \
-  UTILIZATION_TOLERANCE=0.01 $openroad scripts/utilization.tcl
+  UTILIZATION_TOLERANCE=0.01 $(script_command scripts/utilization.tcl)
 
 # two wide TopMetal2 lines 2 um apart over 60 um
-"$python" - "$final_gds" "$work/tm2.gds" <<'PYTHON'
+"$python" - "$final_gds" "$work/tm2.gds" "$top" <<'PYTHON'
 import sys
 import klayout.db as db
 layout = db.Layout()
 layout.read(sys.argv[1])
-top = layout.cell("bhs_slice")
+top = layout.cell(sys.argv[3])
 layer = layout.layer(134, 0)
 unit = layout.dbu
 left = top.bbox().left + round(100 / unit)
@@ -119,6 +130,6 @@ top.shapes(layer).insert(db.Box(left, bottom, left + round(60 / unit), bottom + 
 top.shapes(layer).insert(db.Box(left, bottom + round(8 / unit), left + round(60 / unit), bottom + round(14 / unit)))
 layout.write(sys.argv[2])
 PYTHON
-expect_failure tm2-check "TM2.bR .*: [1-9][0-9]* violation markers" "$python" scripts/tm2_check.py "$work/tm2.gds"
+expect_failure tm2-check "TM2.bR .*: [1-9][0-9]* violation markers" "$python" scripts/tm2_check.py --top "$top" "$work/tm2.gds"
 
 echo "selftest: every check rejected its bad input"

@@ -3,7 +3,10 @@
 # the picture is drawn from the database in place and never starts the flow
 .PHONY: unit-picture
 
-unit-picture: runs/final_units.png
+# a variant's picture stands beside the released block's
+UNIT_PICTURE := runs/final_units$(if $(VARIANT),_$(VARIANT)).png
+
+unit-picture: $(UNIT_PICTURE)
 
 $(PNR)/7_final_units.txt: $(abspath $(PNR)/7_final.odb) scripts/unit_picture.tcl
 	@mkdir -p $(LOGS)
@@ -13,5 +16,5 @@ $(PNR)/7_final_units.txt: $(abspath $(PNR)/7_final.odb) scripts/unit_picture.tcl
 $(PNR)/7_final_units.png: $(PNR)/7_final_units.txt scripts/unit_picture.py
 	$(PYTHON) scripts/unit_picture.py $< $@
 
-runs/final_units.png: $(PNR)/7_final_units.png
+$(UNIT_PICTURE): $(PNR)/7_final_units.png
 	cp $< $@

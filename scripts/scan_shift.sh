@@ -10,6 +10,7 @@ netlist=$1
 report=$2
 folder=$3
 limit=${SCAN_SHIFT_SECONDS:-900}
+top=${TOP:-bhs_slice}
 for file in "$netlist" "$report"; do
   if [ ! -f "$file" ]; then
     echo "scan_shift: FAIL $file is missing" >&2
@@ -43,7 +44,7 @@ fi
 echo "scan_shift: $flops scan flops in the netlist, all listed in $report"
 
 # build
-if ! iverilog -g2012 -o "$folder/scan_shift.vvp" -s scan_shift_tb -I "$folder" -f "$folder/models.f" \
+if ! iverilog -g2012 -o "$folder/scan_shift.vvp" -s scan_shift_tb -D BHS_TOP_NAME="$top" -I "$folder" -f "$folder/models.f" \
     scripts/scan_shift_tb.sv "$netlist" > "$folder/compile.log" 2>&1; then
   grep -v 'sorry: ifnone' "$folder/compile.log" | tail -20 >&2
   echo "scan_shift: FAIL the testbench does not build" >&2

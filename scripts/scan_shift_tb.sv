@@ -24,7 +24,8 @@ module scan_shift_tb;
   wire sts_valid;
   wire sts_last;
 
-  bhs_slice dut (
+  // the script names the top, bhs_slice or a variant such as bhs_slice_t5
+  `BHS_TOP_NAME dut (
     .clk_sample(clk_sample),
     .clk_ref(clk_ref),
     .rst_sample_n(rst_sample_n),

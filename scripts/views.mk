@@ -4,7 +4,8 @@ VIEW_REVISIONS := 128 133
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 VIEW_SECONDS ?= 1800
-VIEW_OPENROAD = timeout $(VIEW_SECONDS) $(OPENROAD)
+# the views' scripts source flow/settings.tcl, so a variant runs them through its overlay
+view_openroad = timeout $(VIEW_SECONDS) env $(call run_script,$(1))
 
 # the signed-off databases are named by their absolute path, which no stage rule of the Makefile
 # matches, so that a changed flow input can never rebuild or rewrite them from here
@@ -20,9 +21,10 @@ view_scale_slow := 1.12
 view_scale_typical := 1.0
 view_scale_fast := 0.88
 
-view_files = bhs_slice.gds bhs_slice.lef bhs_slice.v bhs_slice.pg.v \
-	$(foreach corner,$(VIEW_CORNERS),bhs_slice_$(corner).lib bhs_slice_$(corner).spef) \
-	$(foreach mode,$(VIEW_MODES),bhs_slice.$(mode).sdc)
+# the views carry the cell name of the build's top
+view_files = $(TOP).gds $(TOP).lef $(TOP).v $(TOP).pg.v \
+	$(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),$(TOP).$(mode).sdc)
 
 .PHONY: views $(addprefix views-,$(VIEW_REVISIONS)) pin-order check-pin-order
 
@@ -37,27 +39,27 @@ views-$(1): $(addprefix $(VIEWS)/$(1)/,$(view_files))
 	@cd $(VIEWS)/$(1) && ls -l $(view_files)
 
 # layout
-$(VIEWS)/$(1)/bhs_slice.gds: $(view_gds_$(1))
+$(VIEWS)/$(1)/$(TOP).gds: $(view_gds_$(1))
 	@mkdir -p $$(@D)
 	cp $$< $$@
 	@test -s $$@ || { echo "views: FAIL $$< is empty" >&2; exit 1; }
 
 # abstract and netlists
-$(VIEWS)/$(1)/bhs_slice.lef $(VIEWS)/$(1)/bhs_slice.v $(VIEWS)/$(1)/bhs_slice.pg.v &: \
+$(VIEWS)/$(1)/$(TOP).lef $(VIEWS)/$(1)/$(TOP).v $(VIEWS)/$(1)/$(TOP).pg.v &: \
 		$(view_database_$(1)) scripts/views_write.tcl scripts/views_common.tcl
 	@mkdir -p $(VIEWS)/$(1)/logs
-	VIEWS_DB=$(view_database_$(1)) VIEWS_LEF=$(VIEWS)/$(1)/bhs_slice.lef VIEWS_NETLIST=$(VIEWS)/$(1)/bhs_slice.v \
-	VIEWS_PG_NETLIST=$(VIEWS)/$(1)/bhs_slice.pg.v $(VIEW_OPENROAD) scripts/views_write.tcl \
+	VIEWS_DB=$(view_database_$(1)) VIEWS_CELL=$(TOP) VIEWS_LEF=$(VIEWS)/$(1)/$(TOP).lef VIEWS_NETLIST=$(VIEWS)/$(1)/$(TOP).v \
+	VIEWS_PG_NETLIST=$(VIEWS)/$(1)/$(TOP).pg.v $(call view_openroad,scripts/views_write.tcl) \
 		> $(VIEWS)/$(1)/logs/write.log 2>&1 || { tail -5 $(VIEWS)/$(1)/logs/write.log; exit 1; }
 
 # parasitics, extracted once and scaled for each corner
 $(VIEWS)/$(1)/extract/nominal.spef: $(view_database_$(1)) scripts/views_extract.tcl scripts/views_common.tcl
 	@mkdir -p $$(@D) $(VIEWS)/$(1)/logs
-	VIEWS_DB=$(view_database_$(1)) VIEWS_SPEF=$$@ $(VIEW_OPENROAD) scripts/views_extract.tcl \
+	VIEWS_DB=$(view_database_$(1)) VIEWS_SPEF=$$@ $(call view_openroad,scripts/views_extract.tcl) \
 		> $(VIEWS)/$(1)/logs/extract.log 2>&1 || { tail -5 $(VIEWS)/$(1)/logs/extract.log; exit 1; }
 
-$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/bhs_slice_$(corner).spef): \
-		$(VIEWS)/$(1)/bhs_slice_%.spef: $(VIEWS)/$(1)/extract/nominal.spef
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(TOP)_$(corner).spef): \
+		$(VIEWS)/$(1)/$(TOP)_%.spef: $(VIEWS)/$(1)/extract/nominal.spef
 	@grep -q '^\*C_UNIT 1 PF' $$< || { echo "views: FAIL $$< does not give capacitance in PF" >&2; exit 1; }
 	sed "0,/^\*C_UNIT 1 PF/s//*C_UNIT $$(view_scale_$$*) PF/" $$< > $$@
 	@grep -q '^\*C_UNIT $$(view_scale_$$*) PF' $$@ || { echo "views: FAIL $$@ is not scaled" >&2; exit 1; }
@@ -71,24 +73,24 @@ $(foreach name,func shift ports,$(VIEWS)/$(1)/model_sdc/bhs_slice.$(name).sdc): 
 	@if grep -q set_driving_cell $$@; then echo "views: FAIL $$@ still sets a driving cell" >&2; exit 1; fi
 
 # timing models, one session for each corner
-$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/bhs_slice_$(corner).lib): \
-		$(VIEWS)/$(1)/bhs_slice_%.lib: $(VIEWS)/$(1)/bhs_slice_%.spef $(view_database_$(1)) \
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(TOP)_$(corner).lib): \
+		$(VIEWS)/$(1)/$(TOP)_%.lib: $(VIEWS)/$(1)/$(TOP)_%.spef $(view_database_$(1)) \
 		$(VIEWS)/$(1)/model_sdc/bhs_slice.func.sdc $(VIEWS)/$(1)/model_sdc/bhs_slice.ports.sdc \
 		scripts/views_model.tcl scripts/views_common.tcl
 	@mkdir -p $(VIEWS)/$(1)/logs
 	VIEWS_DB=$(view_database_$(1)) VIEWS_PARASITICS="$$* $$<" VIEWS_SDC=$(VIEWS)/$(1)/model_sdc/bhs_slice.func.sdc \
-	VIEWS_LIB=$$@ SAMPLE_PERIOD=$(view_period_$(1)) $(VIEW_OPENROAD) scripts/views_model.tcl \
+	VIEWS_CELL=$(TOP) VIEWS_LIB=$$@ SAMPLE_PERIOD=$(view_period_$(1)) $(call view_openroad,scripts/views_model.tcl) \
 		> $(VIEWS)/$(1)/logs/model_$$*.log 2>&1 || { tail -5 $(VIEWS)/$(1)/logs/model_$$*.log; exit 1; }
 
 # constraints of each mode as the tool writes them, driving cells included
-$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(1)/bhs_slice.$(mode).sdc): \
-		$(VIEWS)/$(1)/bhs_slice.%.sdc: constraints/bhs_slice.%.sdc constraints/bhs_slice.ports.sdc \
-		$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/bhs_slice_$(corner).spef) $(view_database_$(1)) \
+$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(1)/$(TOP).$(mode).sdc): \
+		$(VIEWS)/$(1)/$(TOP).%.sdc: constraints/bhs_slice.%.sdc constraints/bhs_slice.ports.sdc \
+		$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(TOP)_$(corner).spef) $(view_database_$(1)) \
 		scripts/views_sdc.tcl scripts/views_common.tcl
 	@mkdir -p $(VIEWS)/$(1)/logs
 	VIEWS_DB=$(view_database_$(1)) VIEWS_SDC=constraints/bhs_slice.$$*.sdc VIEWS_OUT=$$@ \
-	VIEWS_PARASITICS="$(foreach corner,$(VIEW_CORNERS),$(corner) $(VIEWS)/$(1)/bhs_slice_$(corner).spef)" \
-	SAMPLE_PERIOD=$(view_period_$(1)) $(VIEW_OPENROAD) scripts/views_sdc.tcl \
+	VIEWS_PARASITICS="$(foreach corner,$(VIEW_CORNERS),$(corner) $(VIEWS)/$(1)/$(TOP)_$(corner).spef)" \
+	SAMPLE_PERIOD=$(view_period_$(1)) $(call view_openroad,scripts/views_sdc.tcl) \
 		> $(VIEWS)/$(1)/logs/sdc_$$*.log 2>&1 || { tail -5 $(VIEWS)/$(1)/logs/sdc_$$*.log; exit 1; }
 endef
 
@@ -98,12 +100,14 @@ $(foreach revision,$(VIEW_REVISIONS),$(view_database_$(revision)) $(view_gds_$(r
 	@echo "views: FAIL $@ is missing, and the views never build a database or GDS of their own" >&2; exit 1
 
 # pin order of the floorplan
+# a variant keeps its own table, with the released block's pins, edges and order
 PIN_ORDER_DB ?= $(PNR)/1_floorplan.odb
-PIN_ORDER_TABLE ?= doc/pin_order.csv
+PIN_ORDER_TABLE ?= doc/pin_order$(if $(VARIANT),_$(VARIANT)).csv
+PIN_ORDER_BASE ?= $(if $(VARIANT),doc/pin_order.csv)
 PIN_ORDER_CHECK := $(BUILD)/pin_order
 
 pin-order:
-	PIN_ORDER_DB=$(PIN_ORDER_DB) PIN_ORDER_OUT=doc/pin_order.csv timeout 300 $(OPENROAD) scripts/pin_order.tcl
+	PIN_ORDER_DB=$(PIN_ORDER_DB) PIN_ORDER_OUT=$(PIN_ORDER_TABLE) timeout 300 $(OPENROAD) scripts/pin_order.tcl
 
 check-pin-order:
 	@mkdir -p $(PIN_ORDER_CHECK)
@@ -116,3 +120,14 @@ check-pin-order:
 		head -20 $(PIN_ORDER_CHECK)/pin_order.diff; \
 		echo "check-pin-order: FAIL the pins of $(PIN_ORDER_DB) differ from $(PIN_ORDER_TABLE)" >&2; exit 1; fi
 	@echo "check-pin-order: $(PIN_ORDER_TABLE) matches the $$(( $$(wc -l < $(PIN_ORDER_TABLE)) - 2 )) pins of $(PIN_ORDER_DB)"
+ifneq ($(PIN_ORDER_BASE),)
+	@if [ ! -s $(PIN_ORDER_BASE) ]; then \
+		echo "check-pin-order: FAIL $(PIN_ORDER_BASE) is missing or empty" >&2; exit 1; fi
+	@cut -d , -f 1-4 $(PIN_ORDER_BASE) > $(PIN_ORDER_CHECK)/base_order.csv
+	@cut -d , -f 1-4 $(PIN_ORDER_TABLE) > $(PIN_ORDER_CHECK)/order.csv
+	@if ! diff -u $(PIN_ORDER_CHECK)/base_order.csv $(PIN_ORDER_CHECK)/order.csv > $(PIN_ORDER_CHECK)/order.diff; then \
+		head -20 $(PIN_ORDER_CHECK)/order.diff; \
+		echo "check-pin-order: FAIL $(PIN_ORDER_TABLE) differs from $(PIN_ORDER_BASE) in pins, directions, edges, layers or order" >&2; \
+		exit 1; fi
+	@echo "check-pin-order: $(PIN_ORDER_TABLE) has the pins of $(PIN_ORDER_BASE) on the same edges and layers in the same order"
+endif

@@ -3,6 +3,7 @@ set database $::env(VIEWS_DB)
 set parasitics $::env(VIEWS_PARASITICS)
 set constraints $::env(VIEWS_SDC)
 set model $::env(VIEWS_LIB)
+set cell $::env(VIEWS_CELL)
 require $database
 require $constraints
 
@@ -24,5 +25,5 @@ set ::clock_tree_built 1
 read_sdc $constraints
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name bhs_slice_$corner -cell_name bhs_slice $model
+write_timing_model -library_name ${cell}_$corner -cell_name $cell $model
 written $model "timing_type : rising_edge"

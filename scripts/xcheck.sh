@@ -9,6 +9,7 @@ fi
 netlist=$1
 folder=$2
 limit=${XCHECK_SECONDS:-600}
+top=${TOP:-bhs_slice}
 if [ ! -f "$netlist" ]; then
   echo "xcheck: FAIL $netlist is missing" >&2
   exit 1
@@ -25,7 +26,7 @@ rm -f "$folder/xcheck.vvp" "$folder/xcheck.log"
 scripts/sim_models.sh "$netlist" "$folder"
 
 # build
-if ! iverilog -g2012 -o "$folder/xcheck.vvp" -s xcheck_tb -f "$folder/models.f" \
+if ! iverilog -g2012 -o "$folder/xcheck.vvp" -s xcheck_tb -D BHS_TOP_NAME="$top" -f "$folder/models.f" \
     scripts/xcheck_tb.sv "$netlist" > "$folder/compile.log" 2>&1; then
   grep -v 'sorry: ifnone' "$folder/compile.log" | tail -20 >&2
   echo "xcheck: FAIL the testbench does not build" >&2

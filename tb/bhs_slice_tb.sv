@@ -31,7 +31,11 @@ module bhs_slice_tb;
   logic [8:0]   scan_in;
   logic [8:0]   scan_out;
 
+`ifdef BHS_T5
+  bhs_slice_t5 dut (
+`else
   bhs_slice dut (
+`endif
     .clk_sample   (clk_sample),
     .clk_ref      (clk_ref),
     .rst_sample_n (rst_sample_n),
@@ -444,7 +448,9 @@ module bhs_slice_tb;
       fail("no +test given");
     if (!$value$plusargs("period_ns=%f", period_ns))
       fail("no +period_ns given");
-    folder = $sformatf("tests/cases/p%0d", $rtoi($floor(period_ns * 1000.0 + 0.000001)));
+    // a derivative's cases have a folder of their own
+    folder = $sformatf("tests/cases/%sp%0d", bhs_pkg::TAPS == 4 ? "" : $sformatf("t%0d/", bhs_pkg::TAPS),
+                       $rtoi($floor(period_ns * 1000.0 + 0.000001)));
     path = {folder, "/", test, ".txt"};
     file = $fopen(path, "r");
     if (file == 0)
