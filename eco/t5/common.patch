@@ -1,6 +1,14 @@
 --- a/eco/common.tcl
 +++ b/eco/common.tcl
-@@ -266,7 +266,7 @@
+@@ -259,18 +259,18 @@
+     }
+     if {$choice ne ""} {
+       # a scan-tree buffer is sized like any other driver, and stays held against other repairs
+-      set db_inst [[ord::get_db_block] findInst [get_full_name $inst]]
++      set db_inst [sta::sta_to_db_inst $inst]
+       set held [$db_inst isDoNotTouch]
+       $db_inst setDoNotTouch 0
+       replace_cell $inst [lindex [get_lib_cells */$choice] 0]
        $db_inst setDoNotTouch $held
        puts "eco: [get_full_name $inst] $cell to $choice"
        incr resized
@@ -9,3 +17,8 @@
        puts "eco: [get_full_name $inst] $cell drives a held scan-tree net and has no stronger size"
      } else {
        # no stronger cell of the family, so a buffer beside the driver takes over its wire
+-      set db_inst [[ord::get_db_block] findInst [get_full_name $inst]]
++      set db_inst [sta::sta_to_db_inst $inst]
+       lassign [$db_inst getLocation] x y
+       insert_buffer -buffer_cell [lindex [get_lib_cells */$::eco_wire_buffer] 0] -net [get_nets -of_objects $pin] \
+         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
