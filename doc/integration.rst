@@ -7,7 +7,8 @@ channelizer and the beamformer. Each slice takes the whole 480-bit sub-channel
 bus on its west edge, serves four of the 16 element paths on its east edge, and
 shares the configuration host, the onboard time reference, the clocks and the
 scan controller on its south edge. The block is delivered in two revisions, at
-128 MHz and at 133 MHz. Both have the same outline, pins, macros and power grid.
+128 MHz and at 133 MHz. Both have the same outline, pins, macros and power grid. The
+five-tap derivative ``bhs_slice_t5`` has its own outline and integration notes.
 
 
 Epoch alignment

@@ -913,9 +913,10 @@ Five-tap derivative
 ===================
 
 ``bhs_slice_t5`` is the block built with ``TAPS`` = 5. Its RTL, flow scripts and ECO
-scripts are those of ``bhs_slice``, its ports, pin edges and pin order are the same,
-and it is signed off at 128 MHz and taken to 133 MHz by a timing ECO on its routed
-database under the same rules. The four-tap block stays as released.
+scripts are those of ``bhs_slice`` (three scripts with a patch, see Build), and its
+ports, pin edges and pin order are the same. It takes the same way to sign-off, at
+128 MHz on its routed database and at 133 MHz after a timing ECO under the same rules.
+The four-tap block stays as released.
 
 .. list-table::
    :header-rows: 1
@@ -970,9 +971,16 @@ the synthesized netlist, the database, the DEF, the GDS top cell and the hand-of
 all carry ``bhs_slice_t5``. ``make VARIANT=t5`` builds the derivative into
 ``build/t5``. Its stages run the released stage and ECO scripts through
 ``flow/variant.tcl``, which reads ``flow/t5/settings.tcl`` after ``flow/settings.tcl``
-and ``eco/t5/settings.tcl`` after ``eco/settings.tcl``, and links ``bhs_slice_t5``. The
-four-tap stages hash exactly the inputs that they hashed at release 1.1, so a change
-made for the derivative rebuilds none of them. The derivative's test cases lie in
+(and a file of the same name in ``eco/t5`` after ``eco/settings.tcl``, where there is
+one), and links ``bhs_slice_t5``. Where the derivative needs other code, its folder holds
+a patch on the released script, which make applies to a copy in ``build/t5/patched``
+and the derivative runs in place of the released script. There are three. The tree
+script hangs the SRAM clock pins only on leaves of the register tree
+(``flow/t5/cts.patch``, run t5_tree_01), and the routed-database ECO of the flow and of
+the 133 MHz rounds looks cells and nets up through the timer, since the database does
+not find an escaped name (``flow/t5/eco.patch``, ``eco/t5/common.patch``). The four-tap
+stages hash exactly the inputs that they hashed at release 1.1, so a change made for the
+derivative rebuilds none of them. The derivative's test cases lie in
 ``tests/cases/t5``.
 
 Synthesis maps the derivative's logic at 7.519 ns, the period that its frozen netlist
@@ -1055,6 +1063,41 @@ whose last branch wire goes round the macro, so the budget takes 0.18 ns out of 
 branch levels and leaf. The trial is the routed trial tree of run t5_tree_01, in the derivative's
 outline.
 
+
+First full pass
+---------------
+
+The derivative's first pass (run t5_full_01) is not signed off. Both revisions meet
+timing at every corner, the clock caps, the IR-drop limit, DRC and LVS. Sign-off fails
+only its capacitance check, on two read-data outputs of the path 2 coefficient macro
+(worst 70.37 fF against the macro's limit of 64 fF), which the flow does not buffer at
+the pin, and at 133 MHz on one register output that the ECO round routed again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - 128 MHz
+     - 133 MHz, ECO round 1
+   * - setup slack, slow corner
+     - +0.106 ns
+     - +0.024 ns
+   * - hold slack, fast corner
+     - +0.080 ns
+     - +0.081 ns
+   * - clock insertion and skew, slow corner
+     - 2.991 ns, 0.551 ns
+     - 2.982 ns, 0.541 ns
+   * - utilization at the floorplan, final
+     - 52.98%, 58.48%
+     - 52.98%, 58.48%
+   * - power on the workload run
+     - 82.00 mW
+     - 85.18 mW
+   * - instances touched by the ECO
+     -
+     - 35 of 50,407 (0.069%)
 
 Verification
 ============

@@ -181,6 +181,42 @@ macros and the tie cells.
      - 0 (router and kit deck)
      - 1758856
      - 43581
+   * - t5_place_01
+     - repair at 7.519 ns, five-tap netlist judged
+     - 0.102
+     - 0.000
+     - -0.516
+     - not routed
+     - not routed
+     - 1827751
+     - 46027
+   * - t5_tree_01
+     - route, routed trial tree; the flow's ECO stage stopped
+     - -0.024
+     - not taken
+     - 0.050
+     - 0
+     - 0 (router)
+     - not taken
+     - not taken
+   * - t5_full_01, 128 MHz
+     - GDS, sign-off SIGNOFF FAIL (capacitance at two macro outputs); own checks pass
+     - 0.106
+     - 0.000
+     - 0.080
+     - 0
+     - 0 (router and kit deck)
+     - 1945100
+     - 50407
+   * - t5_full_01, 133 MHz
+     - ECO round 1, GDS, sign-off SIGNOFF FAIL (capacitance at three pins); own checks pass
+     - 0.024
+     - 0.000
+     - 0.081
+     - 0
+     - 0 (router and kit deck)
+     - 1945255
+     - 50413
 
 The records are ``synth_01.rst`` (cell count against TAPS), ``place_01.rst``,
 ``place_02.rst``, ``place_03.rst``, ``full_01.rst``, ``cts_02.rst`` (tree changes judged
@@ -193,8 +229,13 @@ signed-off base), ``eco133_01.rst`` (the 133 MHz revision, ECO round 1),
 ``kitlib_01.rst`` (both revisions signed off on the kit's cell library, with the
 library comparison in ``library_views.txt``), ``release_1_1.rst`` (both revisions on
 the kit's library from a clean checkout with the release bars),
-``mutants_01.rst`` and ``mutants_02.rst``. The rows of the full runs
+``mutants_01.rst`` and ``mutants_02.rst``, and for the five-tap derivative
+``t5_synth_01.rst`` (its first synthesis), ``t5_place_01.rst`` (the netlist judged at
+7.519 ns), ``t5_tree_01.rst`` (the routed trial tree) and ``t5_full_01.rst`` (the first
+full pass of both revisions). The t5_tree_01 row holds the flow's own figures on
+global-route parasitics after detailed routing. The rows of the full runs
 hold sign-off's figures of the extracted layout (slow corner setup, worst hold of any
 corner), and their cell count is sign-off's placed cells (no fill or tap cells).
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures of kitlib_01
-for both revisions.
+for both revisions of ``bhs_slice`` and of t5_full_01 for both revisions of
+``bhs_slice_t5``.

@@ -99,6 +99,45 @@ were built but not compared with another tool, and their written constraints nam
 internal reference register, so they serve with the netlist and SPEF and not with the
 timing models.
 
+## Five-tap derivative
+
+`bhs_slice_t5` is the same block built with a five-tap filter and its own outline
+(2253.60 x 1512.00 um), under its own cell name in every view, with the same ports, pin
+order and clocks. It is built by `make VARIANT=t5` into `build/t5`, and it is not signed
+off yet: its first full pass to GDS at 128 MHz and through ECO round 1 to 133 MHz ran on
+commit ede7093 (`runs/t5_full_01.rst`), with the remaining misses in `signoff/pending`.
+Release 1.1 of `bhs_slice` above is unchanged by it: the four-tap netlist and databases
+are byte for byte those of release 1.1.
+
+![placement of bhs_slice_t5 by unit](runs/final_units_t5.png)
+
+| target | limit | 128 MHz revision | 133 MHz revision |
+|---|---|---|---|
+| sample clock, slow corner with OCV | 7.8125 ns, then 7.519 ns | setup slack +0.106 ns | setup slack +0.024 ns |
+| hold, every corner | no violation | +0.080 ns (fast), +0.243 ns (slow) | +0.081 ns (fast), +0.243 ns (slow) |
+| clock insertion, slow corner | 3.0 ns or less (aim 2.8 ns) | 2.991 ns | 2.982 ns |
+| clock skew, slow corner | 0.6 ns or less (aim 0.55 ns) | 0.551 ns | 0.541 ns |
+| capacitance at cell and macro pins | Liberty limits | 2 macro outputs over, worst 70.37 fF against 64 fF | 3 pins over, the same worst |
+| instances touched by the ECO | 3% or less | | 0.069% (35 of 50,407) |
+| cells | about 36,500 at TAPS = 5, at most 73,000 | 37,774 logic cells | the same netlist |
+| utilization | 53% at the floorplan | 52.98% at the floorplan, 58.48% final | 58.48% final |
+| latency | 11 + D cycles or fewer | 8 + D | 8 + D |
+| power on the workload run | | 82.00 mW | 85.18 mW |
+| static IR drop | 3% per rail | 0.090% (1.08 mV) | 0.093% (1.12 mV) |
+| DRC, LVS | clean, no waiver | clean; density not checked | clean; density not checked |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL, electrical alone | SIGNOFF FAIL, electrical alone |
+
+The figures come from sign-off's reports and the project's own checks in run
+t5_full_01. The netlist was judged on a placed run at 7.519 ns before it was frozen
+(`runs/t5_place_01.rst`): the five-input sum kept +1.8 ns there, so it got no register
+stage and the latency stays 8 + D. A routed trial tree (`runs/t5_tree_01.rst`) showed
+two plan macros clocked from the tree builder's gate tree, 0.4 ns early, which the
+derivative's tree script now prevents. Open for closure: the three pins over their
+capacitance limit, the clock tree's aims (2.8 ns and 0.55 ns, missed by the plan store's
+gated tree across the south band), and every other item that is open for `bhs_slice`.
+The derivative's pins are in `doc/pin_order_t5.csv` and its integration notes in
+`doc/integration_t5.rst`.
+
 ## Tools
 
 The project needs `signoff` (the sign-off command installed on the machine, which judges
@@ -110,9 +149,10 @@ from `$PDK_ROOT/ihp-sg13g2`; no kit file is copied into the repository.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: sign-off of the sources (lock, design, bench, coverage, mutants) and the 133 MHz testbench, the flow through placement with its constraint, floorplan and pin-order checks, and the early sign-off on the placed database |
+| `make ci` | the test command: sign-off of the sources (lock, design, bench, coverage, mutants) and the 133 MHz testbench, the flow through placement with its constraint, floorplan and pin-order checks, and the early sign-off on the placed database, then the same for the five-tap derivative without coverage and mutants |
 | `make finish` | synthesis through the GDS, one database per stage in `build/pnr/`: floorplan, grid, placement, repair, clock tree, route, ECO on the routed database, finishing |
-| `make signoff` | everything from a clean build, then `signoff run` and the project's own checks (`make own-checks`), then the 133 MHz ECO rounds, their sign-off and `make own-checks-133` |
+| `make signoff` | everything from a clean build, then `signoff run` and the project's own checks (`make own-checks`), then the 133 MHz ECO rounds, their sign-off and `make own-checks-133`, for `bhs_slice` and then for `bhs_slice_t5` |
+| `make VARIANT=t5 finish` | the five-tap derivative's stages into `build/t5/`, and any other target for the derivative in the same way |
 | `make signoff SIGNOFF_FLAGS=--release` | the same with the release bars, as release 1.1 was run |
 | `make own-checks-133` | the own checks on the 133 MHz layout, with the count of instances that the ECO touched |
 | `make eco133` | the 133 MHz ECO rounds of `eco/` on the signed-off 128 MHz database, into `build/eco133/` |
@@ -120,7 +160,7 @@ from `$PDK_ROOT/ihp-sg13g2`; no kit file is copied into the repository.
 | `make unit-picture` | the layout picture by unit, `runs/final_units.png`, from the 128 MHz database |
 | `make correlate` | times both revisions on the flow's own extraction, one corner a session, for comparison with sign-off (after the own checks) |
 | `$PYTHON_EXE scripts/library_views.py` | compares the kit's cell and SRAM views with the OpenROAD flow scripts' copy (`runs/library_views.txt`) |
-| `make cases` | regenerates `tests/cases/` from the reference model |
+| `make cases` | regenerates `tests/cases/` from the reference model, the derivative's in `tests/cases/t5/` |
 | `signoff run signoff/bhs_slice.toml --only lock,design,bench` | the testbench on the RTL |
 
 `.ci/run` installs what it needs and calls `make ci`. Stages rerun when the content of
