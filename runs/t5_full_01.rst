@@ -75,6 +75,10 @@ GDS top cell with the final netlist (``lvs top/bhs_slice_t5: compared 148529 ins
 51415 nets and 746 ports``), the final netlist with the synthesized ``bhs_slice_t5``
 (equiv) and with the RTL built with ``BHS_T5`` (rtl).
 
+``make VARIANT=t5 views`` then wrote both revisions' hand-off views into
+``build/t5/views``: the GDS's top cell, the LEF's macro, the Liberty cell of each corner
+and the Verilog module are all named ``bhs_slice_t5``.
+
 The capacitance misses are read-data outputs of the path 2 coefficient macro, whose
 limit is 64 fF::
 

@@ -11,7 +11,7 @@ variant=${VARIANT:-}
 # SCRIPT: the words that run a script which sources flow/settings.tcl, through the variant's overlay
 script_command() {
   if [ -n "$variant" ]; then
-    echo "VARIANT=$variant TOP=${TOP:?} VARIANT_STAGE=$1 $openroad flow/variant.tcl"
+    echo "VARIANT=$variant TOP=${TOP:?} VARIANT_PATCHED=${VARIANT_PATCHED:?} VARIANT_STAGE=$1 $openroad flow/variant.tcl"
   else
     echo "$openroad $1"
   fi

@@ -71,7 +71,7 @@ own-checks-133:
 
 own-checks-selftest:
 	CHECKS=$(CHECKS) FINAL_ODB=$(FINAL_ODB) FINAL_GDS=$(FINAL_GDS) FLOORPLAN_ODB=$(FLOORPLAN_ODB) \
-	SCAN_REPORT=$(SCAN_REPORT) PYTHON=$(PYTHON) VARIANT=$(VARIANT) TOP=$(TOP) OPENROAD="$(OPENROAD)" \
+	SCAN_REPORT=$(SCAN_REPORT) PYTHON=$(PYTHON) VARIANT=$(VARIANT) TOP=$(TOP) VARIANT_PATCHED=$(PATCHED_DIR) OPENROAD="$(OPENROAD)" \
 		scripts/own_checks_selftest.sh
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-touch-selftest
 
@@ -81,4 +81,5 @@ check-floorplan: private export CHECK_TAPS := $(TAPS)
 check-floorplan-selftest: private export CHECK_TAPS := $(TAPS)
 check-floorplan-selftest: private export VARIANT := $(VARIANT)
 check-floorplan-selftest: private export TOP := $(TOP)
+check-floorplan-selftest: private export VARIANT_PATCHED := $(PATCHED_DIR)
 check-floorplan-selftest: private export OPENROAD := $(OPENROAD)
