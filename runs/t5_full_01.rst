@@ -143,7 +143,10 @@ Own checks and the ECO
 Every own check passed on both revisions: scan shift through the nine chains, the
 four-state reset simulation, the clock check, scan control settling (``scan_en``
 2.697 ns, slack +4.678 ns), utilization (52.98% at the floorplan, 58.48% final) and
-the TopMetal2 check. ECO round 1 took the setup slack on its own extraction from
+the TopMetal2 check. On the same layouts each of them failed on its bad input
+(``make VARIANT=t5 own-checks-selftest``, with the instance count's cases), and so did
+the floorplan check (``make VARIANT=t5 check-floorplan-selftest``, 9 bad inputs).
+ECO round 1 took the setup slack on its own extraction from
 -0.142 ns (13 endpoints) to +0.024 ns by sizing and pin swaps, and hold from +0.077 ns
 to +0.081 ns::
 
@@ -152,6 +155,14 @@ to +0.081 ns::
 
 The six added cells are two hold delay cells and four antenna diodes. Sign-off's frozen
 check passed with 2 cells added, 29 resized and 16 moved, and 108 nets routed again.
+
+Rebuild
+-------
+
+``make VARIANT=t5 finish eco133`` in a fresh clone of commit ede7093, with an empty
+build folder, gave databases with the same MD5 sums from ``1_floorplan.odb`` to
+``7_final.odb`` and ``round_1.odb`` (b9684f80 for ``7_final.odb``, 1dd1dfca for
+``round_1.odb``).
 
 Not done in this pass: any closure work on the tree or on the capacitance misses, the
 kit's extra DRC rules, density, gate-level mutants, and a comparison of the hand-off

@@ -128,7 +128,7 @@ are byte for byte those of release 1.1.
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL, electrical alone | SIGNOFF FAIL, electrical alone |
 
 The figures come from sign-off's reports and the project's own checks in run
-t5_full_01. The netlist was judged on a placed run at 7.519 ns before it was frozen
+t5_full_01, whose databases a fresh clone of commit ede7093 rebuilt bit for bit. The netlist was judged on a placed run at 7.519 ns before it was frozen
 (`runs/t5_place_01.rst`): the five-input sum kept +1.8 ns there, so it got no register
 stage and the latency stays 8 + D. A routed trial tree (`runs/t5_tree_01.rst`) showed
 two plan macros clocked from the tree builder's gate tree, 0.4 ns early, which the
