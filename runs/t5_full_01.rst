@@ -161,7 +161,7 @@ Rebuild
 
 ``make VARIANT=t5 finish eco133`` in a fresh clone of commit ede7093, with an empty
 build folder, gave databases with the same MD5 sums from ``1_floorplan.odb`` to
-``7_final.odb`` and ``round_1.odb`` (b9684f80 for ``7_final.odb``, 1dd1dfca for
+``7_final.odb`` and ``round_1.odb`` (b9684f80 for ``7_final.odb``, c59fa77b for
 ``round_1.odb``).
 
 Not done in this pass: any closure work on the tree or on the capacitance misses, the
