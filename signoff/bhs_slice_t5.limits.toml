@@ -76,3 +76,8 @@ min = 1.0
 figure = "bench_latency_cycles"
 max = 11
 
+
+# outline fixed at the derivative's netlist freeze: 2253.60 x 1512.00 um die, from 53% utilization at the floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 3407450
