@@ -452,10 +452,12 @@ class Model:
         elif previous_sync == 1 and self.reset_sync[1] == 0:
             self._sample_edge(edge, inputs)
 
-            # a write issued at the clearing edge lands whole or not at all
+            # a coefficient write issued at the clearing edge is dropped, and a plan write lands
+            # whole or not at all
             if edge + 1 in self.memory_writes:
-                self.memory_writes[edge + 1] = [(target, index, None)
-                                                for target, index, value in self.memory_writes[edge + 1]]
+                self.memory_writes[edge + 1] = [
+                    (target, index, None) for target, index, value in self.memory_writes[edge + 1]
+                    if not any(target is table for table in self.coefficients)]
             self.state = SampleState(self.filter_taps, self.sum_stage)
             self.trace.append((edge, "sample_reset", None))
         elif previous_sync == 0 or self.reset_sync[1] == 0:

@@ -35,6 +35,7 @@ class CaseBuilder:
         self.host = []
         self.packets = 0
         self.packet_words = {}
+        self.not_resent = set()
         self.ch_valid = 1
         self.sts_ready = 1
         self.expected = []
@@ -104,7 +105,7 @@ class CaseBuilder:
         # the host resends the packet that a sample reset cut or left in flight
         if any(kind == "sample_reset" for _, kind, _ in self.model.trace[trace_length:]):
             self.resend_cut_packet()
-            if completed is not None:
+            if completed is not None and completed not in self.not_resent:
                 self.host = [[word, last, 0, completed, index]
                              for index, (word, last) in enumerate(self.packet_words[completed])] + self.host
 
@@ -125,10 +126,12 @@ class CaseBuilder:
 
     # configuration packets
 
-    def packet(self, words, lasts=None, not_before=0, spacing=0):
+    def packet(self, words, lasts=None, not_before=0, spacing=0, resend=True):
         if lasts is None:
             lasts = [0] * (len(words) - 1) + [1]
         self.packets += 1
+        if not resend:
+            self.not_resent.add(self.packets)
         self.packet_words[self.packets] = [(word & 0xFFFFFFFF, last) for word, last in zip(words, lasts)]
         for index, (word, last) in enumerate(zip(words, lasts)):
             self.host.append([word & 0xFFFFFFFF, last, not_before + index * spacing, self.packets, index])
@@ -819,9 +822,9 @@ def sum_beyond_18_bits(builder, time_code):
     status_now(builder)
 
 
-def timed_packet(builder, words, first, lasts=None):
+def timed_packet(builder, words, first, lasts=None, resend=True):
     # one word per cycle from cycle first, so each word meets the edge it is aimed at
-    builder.packet(words, lasts=lasts, not_before=first, spacing=1)
+    builder.packet(words, lasts=lasts, not_before=first, spacing=1, resend=resend)
 
 
 def build_config(period_fs, filter_taps, sum_stage):
@@ -1200,7 +1203,51 @@ def build_resets(period_fs, filter_taps, sum_stage):
     builder.drain()
     index, event = builder.epoch(0x9000)
     builder.run_until(event + 32 + 8 * 48 + 100)
+
+    coefficient_write_on_the_clearing_edge(builder, 0xA000)
     return builder
+
+
+def coefficient_write_on_the_clearing_edge(builder, time_code):
+    builder.case("sample_reset_on_the_last_word_of_a_coefficient_write")
+    # each path in turn gets a coefficient write whose last word is accepted at edge a, and the
+    # host does not resend it, so the next dwells of that phase show the set written before
+    phase = 40
+    kept = [builder.random_taps() for _ in range(PATHS)]
+    for path in range(PATHS):
+        builder.coefficient_write(path, phase, kept[path])
+    plan = [
+        entry(length=40, guard=0, bank=0xA1, routes=(2, 9, 16, 23), delays=(0, 1, 2, 3), phases=(phase,) * PATHS),
+        entry(length=5000, guard=0, bank=0xA2, routes=(3, 10, 17, 20), delays=(5, 0, 7, 1), phases=(phase,) * PATHS,
+              last=True),
+    ]
+    for path in range(PATHS + 1):
+        # the sample reset leaves bank 1 as the shadow, so the plan is written again each time
+        load(builder, plan)
+        builder.swap(time_code + path)
+        builder.drain()
+        index, event = builder.epoch(time_code + path)
+        builder.run_until(event + 32 + 40 + 120)
+        if path == PATHS:
+            break
+
+        replaced = kept[path]
+        while replaced == kept[path]:
+            replaced = builder.random_taps()
+        words = builder.coefficient_words(path, phase, replaced)
+        clearing = builder.cycle + 8
+        timed_packet(builder, words, clearing - len(words) + 1, resend=False)
+        builder.status()
+        trace_start = len(builder.model.trace)
+        time = builder.reset_sample(builder.clocks.drive_time(clearing - 1))
+        builder.run_until(builder.sample_reset_end(time))
+        events = builder.model.trace[trace_start:]
+        if (clearing, "coefficient_write", (path, phase)) not in events or \
+                (clearing, "sample_reset", None) not in events:
+            raise CaseError(f"{builder.name}: the write to path {path} is not accepted at the clearing edge")
+        builder.drain()
+        builder.run(12)
+    status_now(builder)
 
 
 def build_random(period_fs, filter_taps, sum_stage):
