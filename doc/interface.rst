@@ -683,10 +683,12 @@ started (see Timing at the ports).
      - The snapshot shows the values before edge e. A swap firing at e = E + 1
        shows in the next snapshot, with ``swap_done``.
    * - Sample reset during a configuration packet
-     - A packet whose last word is accepted at a - 1 or earlier takes effect. One
-       whose last word is accepted at a is written whole or not at all (order
-       free), and nothing else changes. Packets unfinished at a are lost. The host
-       resends from a packet boundary after q.
+     - A packet whose last word is accepted at a - 1 or earlier takes effect. A
+       coefficient write whose last word is accepted at a writes nothing. The
+       phase keeps the set it held before, and no counter or flag records the
+       lost write. A plan write whose last word is accepted at a is written whole
+       or not at all (order free), and nothing else changes. Packets unfinished at
+       a are lost. The host resends from a packet boundary after q.
    * - Sample reset during a status packet
      - The packet is lost, ``sts_valid`` is low from just after a, and no packet
        follows the reset unless requested.

@@ -109,7 +109,9 @@ The macro input registers (address, data and enables of the 12 SRAMs) have no
 reset. The memory enables are held inactive while the domain is in reset, so the
 SRAM contents survive. A write whose macro edge is at or before edge a completes.
 The only write that can still be in flight is one whose last packet word was
-accepted at edge a itself, and it is either written whole or not at all.
+accepted at edge a itself. A coefficient write of that kind is dropped, because
+each coefficient fetch gates its macro enables with a register (``running``) that
+clears after edge a. A plan write of that kind is written whole or not at all.
 
 After a sample reset no plan is active, bank 0 is the active bank (so bank 1 is
 the shadow), no swap is armed, and the counters and flags are zero. The paths
