@@ -229,7 +229,8 @@ signed-off base), ``eco133_01.rst`` (the 133 MHz revision, ECO round 1),
 ``kitlib_01.rst`` (both revisions signed off on the kit's cell library, with the
 library comparison in ``library_views.txt``), ``release_1_1.rst`` (both revisions on
 the kit's library from a clean checkout with the release bars),
-``mutants_01.rst`` and ``mutants_02.rst``, and for the five-tap derivative
+``mutants_01.rst``, ``mutants_02.rst`` and ``mutants_03.rst`` (the case that answers
+survivor 93 in both builds), and for the five-tap derivative
 ``t5_synth_01.rst`` (its first synthesis), ``t5_place_01.rst`` (the netlist judged at
 7.519 ns), ``t5_tree_01.rst`` (the routed trial tree) and ``t5_full_01.rst`` (the first
 full pass of both revisions). The t5_tree_01 row holds the flow's own figures on
