@@ -10,7 +10,7 @@ UTILIZATION_TOLERANCE ?= 0.01
 CLOCK_INSERTION_LIMIT ?= 3.0
 CLOCK_SKEW_LIMIT ?= 0.6
 
-OWN_CHECKS := scan-shift xcheck clock-check scan-control utilization tm2-check
+OWN_CHECKS := scan-shift xcheck clock-check scan-control utilization tm2-check macro-outputs
 
 # a script that sources flow/settings.tcl takes the variant's overlay through run_script, and env
 # lets it follow a command such as timeout
@@ -60,6 +60,23 @@ utilization:
 
 tm2-check:
 	timeout 600 $(PYTHON) scripts/tm2_check.py --top $(TOP) $(FINAL_GDS)
+
+# SRAM output pins on the placed database's estimate and on the clock check's extraction,
+# scaled to the slow corner as sign-off scales it
+PLACED_ODB ?= $(PNR)/4_repair.odb
+MACRO_CAP_MARGIN ?= 5
+macro-outputs:
+	@if ! grep -q '^\*C_UNIT 1 PF' $(CHECKS)/clock/nominal.spef; then \
+		echo "macro_outputs: FAIL $(CHECKS)/clock/nominal.spef is missing or not in PF" >&2; exit 1; fi
+	sed "0,/^\*C_UNIT 1 PF/s//*C_UNIT 1.12 PF/" $(CHECKS)/clock/nominal.spef > $(CHECKS)/macro_outputs_slow.spef
+	MACRO_DB=$(PLACED_ODB) MACRO_PARASITICS=placement MACRO_CAP_MARGIN=$(MACRO_CAP_MARGIN) \
+	MACRO_REPORT=$(CHECKS)/macro_outputs_placed.rpt timeout 600 $(OPENROAD) scripts/macro_outputs.tcl \
+		> $(CHECKS)/macro_outputs_placed.log 2>&1 || { tail -3 $(CHECKS)/macro_outputs_placed.log; exit 1; }
+	@tail -1 $(CHECKS)/macro_outputs_placed.log
+	MACRO_DB=$(FINAL_ODB) MACRO_PARASITICS=$(CHECKS)/macro_outputs_slow.spef MACRO_CAP_MARGIN=$(MACRO_CAP_MARGIN) \
+	MACRO_REPORT=$(CHECKS)/macro_outputs_final.rpt timeout 600 $(OPENROAD) scripts/macro_outputs.tcl \
+		> $(CHECKS)/macro_outputs_final.log 2>&1 || { tail -3 $(CHECKS)/macro_outputs_final.log; exit 1; }
+	@tail -1 $(CHECKS)/macro_outputs_final.log
 
 # the 133 MHz revision takes the same checks on its own layout, and the count of instances that
 # its rounds touched; its period goes to the checks alone, since the flow's stamps read

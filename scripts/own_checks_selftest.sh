@@ -132,4 +132,35 @@ layout.write(sys.argv[2])
 PYTHON
 expect_failure tm2-check "TM2.bR .*: [1-9][0-9]* violation markers" "$python" scripts/tm2_check.py --top "$top" "$work/tm2.gds"
 
+# the load of one coefficient macro's read-data pin moved 500 um along the macro
+cat > "$work/macro_load.tcl" <<TCL
+read_db $final_odb
+set block [ord::get_db_block]
+foreach inst [\$block getInsts] {
+  if {[\$inst getName] ne "" && [string match *coef* [\$inst getName]] && [[\$inst getMaster] isBlock]} {
+    foreach iterm [\$inst getITerms] {
+      if {[\$iterm getIoType] eq "OUTPUT" && [\$iterm getNet] ne "NULL"} {
+        set load [[lindex [lmap other [[\$iterm getNet] getITerms] {expr {\$other eq \$iterm ? [continue] : \$other}}] 0] getInst]
+        lassign [\$load getLocation] x y
+        set box [\$inst getBBox]
+        set shift [ord::microns_to_dbu 500]
+        \$load setLocation [expr {\$x - [\$box xMin] > [\$box xMax] - \$x ? \$x - \$shift : \$x + \$shift}] \$y
+        puts "moved [\$load getName], load of [\$inst getName]/[[\$iterm getMTerm] getName]"
+        write_db $work/macro_load.odb
+        exit 0
+      }
+    }
+  }
+}
+error "no coefficient macro output with a load"
+TCL
+if ! $openroad "$work/macro_load.tcl" > "$work/macro_load.log" 2>&1; then
+  tail -5 "$work/macro_load.log" >&2
+  echo "selftest: could not move the macro output's load" >&2
+  exit 1
+fi
+expect_failure macro-outputs "FAIL 1 SRAM output pins" \
+  env MACRO_DB="$work/macro_load.odb" MACRO_PARASITICS=placement MACRO_CAP_MARGIN=5 \
+  MACRO_REPORT="$work/macro_outputs.rpt" $openroad scripts/macro_outputs.tcl
+
 echo "selftest: every check rejected its bad input"
