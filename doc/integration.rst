@@ -299,8 +299,8 @@ the repository.
      - abstract with pins, obstructions and the TopMetal1 supply straps
    * - ``bhs_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, each written
-       in a session of its own from constraints without a driving cell, on the
-       library that sign-off reads
+       in a session of its own from constraints without a driving cell or output
+       load, on the library that sign-off reads
    * - ``bhs_slice_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - extracted parasitics, capacitance scaled 1.12, 1.0 and 0.88 as sign-off
        scales it

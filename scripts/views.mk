@@ -65,13 +65,15 @@ $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(TOP)_$(corner).spef): \
 	sed "0,/^\*C_UNIT 1 PF/s//*C_UNIT $$(view_scale_$$*) PF/" $$< > $$@
 	@grep -q '^\*C_UNIT $$(view_scale_$$*) PF' $$@ || { echo "views: FAIL $$@ is not scaled" >&2; exit 1; }
 
-# a driving cell on the clock port would add its delay into every arc of the models, so they
-# are built from copies of the constraints without one
+# a driving cell on the clock port would add its delay into every arc of the models, and the
+# output load would be counted twice, once in the arrival that the clock-to-output table starts
+# from and again when the chip's load indexes the table, so the models are built from copies of
+# the constraints without either
 $(foreach name,func shift ports,$(VIEWS)/$(1)/model_sdc/bhs_slice.$(name).sdc): \
 		$(VIEWS)/$(1)/model_sdc/%: constraints/%
 	@mkdir -p $$(@D)
-	grep -v '^[[:space:]]*set_driving_cell' $$< > $$@
-	@if grep -q set_driving_cell $$@; then echo "views: FAIL $$@ still sets a driving cell" >&2; exit 1; fi
+	grep -v '^[[:space:]]*\(set_driving_cell\|set_load\)' $$< > $$@
+	@if grep -q 'set_driving_cell\|set_load' $$@; then echo "views: FAIL $$@ still sets a driving cell or a load" >&2; exit 1; fi
 
 # timing models, one session for each corner
 $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(TOP)_$(corner).lib): \
