@@ -88,9 +88,11 @@ gap between the fastest and slowest path to the port.
 
 The resets reach ends that the model cannot hold. ``set_max_delay -ignore_clock_latency``
 on ``rst_sample_n`` and ``rst_ref_n`` also ends at gate inputs with no clock
-(``_26483_/A1``), which have no arc in the model, and the clocked ends become
-``setup_rising`` arcs less the clock latency (-1.970 ns), so a chip that keeps the bound
-and ignores latency sees 2 ns more room than sign-off.
+(``_26483_/A1``), which have no arc in the model. The clocked ends become
+``setup_rising`` arcs less the clock latency (-1.970 ns at ``rst_sample_n``), where
+sign-off's bound ignores the latency, and the recovery checks are folded into the same
+arcs. The worst path delay slack is 7.656 ns in the wrapper and 6.309 ns on the netlist
+at 128 MHz.
 
 What was not checked
 --------------------
