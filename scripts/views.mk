@@ -26,7 +26,8 @@ view_files = $(TOP).gds $(TOP).lef $(TOP).v $(TOP).pg.v \
 	$(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),$(TOP).$(mode).sdc)
 
-.PHONY: views $(addprefix views-,$(VIEW_REVISIONS)) pin-order check-pin-order
+.PHONY: views $(addprefix views-,$(VIEW_REVISIONS)) pin-order check-pin-order \
+	views-compare $(addprefix views-compare-,$(VIEW_REVISIONS)) views-compare-selftest views-compare-record
 
 views: $(addprefix views-,$(VIEW_REVISIONS))
 
@@ -64,13 +65,15 @@ $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(TOP)_$(corner).spef): \
 	sed "0,/^\*C_UNIT 1 PF/s//*C_UNIT $$(view_scale_$$*) PF/" $$< > $$@
 	@grep -q '^\*C_UNIT $$(view_scale_$$*) PF' $$@ || { echo "views: FAIL $$@ is not scaled" >&2; exit 1; }
 
-# a driving cell on the clock port would add its delay into every arc of the models, so they
-# are built from copies of the constraints without one
+# a driving cell on the clock port would add its delay into every arc of the models, and the
+# output load would be counted twice, once in the arrival that the clock-to-output table starts
+# from and again when the chip's load indexes the table, so the models are built from copies of
+# the constraints without either
 $(foreach name,func shift ports,$(VIEWS)/$(1)/model_sdc/bhs_slice.$(name).sdc): \
 		$(VIEWS)/$(1)/model_sdc/%: constraints/%
 	@mkdir -p $$(@D)
-	grep -v '^[[:space:]]*set_driving_cell' $$< > $$@
-	@if grep -q set_driving_cell $$@; then echo "views: FAIL $$@ still sets a driving cell" >&2; exit 1; fi
+	grep -v '^[[:space:]]*\(set_driving_cell\|set_load\)' $$< > $$@
+	@if grep -q 'set_driving_cell\|set_load' $$@; then echo "views: FAIL $$@ still sets a driving cell or a load" >&2; exit 1; fi
 
 # timing models, one session for each corner
 $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(TOP)_$(corner).lib): \
@@ -95,6 +98,68 @@ $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(1)/$(TOP).$(mode).sdc): \
 endef
 
 $(foreach revision,$(VIEW_REVISIONS),$(eval $(call view_rules,$(revision))))
+
+# each revision's slow model in a wrapper against its flat netlist and SPEF, with sign-off's
+# constraints at the revision's period; it reads the views as they are and never builds them
+VIEWS_COMPARE_LIMIT ?= 0.020
+# the func constraints hold scan_en and scan_mode at 0, so no timed path starts at them
+VIEWS_COMPARE_UNTIMED ?= scan_en scan_mode
+
+views-compare: $(addprefix views-compare-,$(VIEW_REVISIONS))
+
+define view_compare_rules
+views-compare-$(1):
+	@rm -rf $(VIEWS)/$(1)/compare && mkdir -p $(VIEWS)/$(1)/compare
+	@start=$$$$(date +%s); failed=0; pids=""; \
+	for side in netlist model; do \
+		VIEWS_COMPARE_SIDE=$$$$side VIEWS_DIR=$(VIEWS)/$(1) VIEWS_CELL=$(TOP) \
+		VIEWS_COMPARE_LIB=$(VIEWS)/$(1)/$(TOP)_slow.lib \
+		VIEWS_COMPARE_TABLE=$(VIEWS)/$(1)/compare/$$$$side.txt SAMPLE_PERIOD=$(view_period_$(1)) \
+		$(call view_openroad,scripts/views_compare.tcl) > $(VIEWS)/$(1)/compare/$$$$side.log 2>&1 & pids="$$$$pids $$$$!"; \
+	done; \
+	for pid in $$$$pids; do wait $$$$pid || failed=1; done; \
+	for side in netlist model; do \
+		if ! grep -q "^views: wrote $(VIEWS)/$(1)/compare/$$$$side.txt" $(VIEWS)/$(1)/compare/$$$$side.log; then \
+			tail -5 $(VIEWS)/$(1)/compare/$$$$side.log >&2; \
+			echo "views-compare: FAIL the $$$$side session of revision $(1) stopped, log in $(VIEWS)/$(1)/compare/$$$$side.log" >&2; failed=1; \
+		fi; \
+	done; \
+	if [ $$$$failed -ne 0 ]; then exit 1; fi; \
+	VIEWS_COMPARE_NETLIST=$(VIEWS)/$(1)/compare/netlist.txt VIEWS_COMPARE_MODEL=$(VIEWS)/$(1)/compare/model.txt \
+	VIEWS_COMPARE_REPORT=$(VIEWS)/$(1)/compare/report.txt VIEWS_COMPARE_SUMMARY=$(VIEWS)/$(1)/compare/summary.txt \
+	VIEWS_COMPARE_REVISION="$(TOP) $(1) ($(view_period_$(1)) ns)" VIEWS_COMPARE_LIMIT=$(VIEWS_COMPARE_LIMIT) \
+	VIEWS_COMPARE_UNTIMED="$(VIEWS_COMPARE_UNTIMED)" tclsh scripts/views_compare_report.tcl > $(VIEWS)/$(1)/compare/report.log; \
+	status=$$$$?; \
+	echo "views-compare: revision $(1) took $$$$(( $$$$(date +%s) - start )) s" >> $(VIEWS)/$(1)/compare/summary.txt; \
+	grep -v ' differs by ' $(VIEWS)/$(1)/compare/report.log | tail -20; \
+	echo "views-compare: $$$$(grep -c ' differs by ' $(VIEWS)/$(1)/compare/report.log) figures over $(VIEWS_COMPARE_LIMIT) ns, summary in $(VIEWS)/$(1)/compare/summary.txt"; \
+	exit $$$$status
+endef
+
+$(foreach revision,$(VIEW_REVISIONS),$(eval $(call view_compare_rules,$(revision))))
+
+# a model with one arc moved by 50 ps, a model without one pin and a view folder without
+# its SPEF, each of which the comparison must reject
+views-compare-selftest:
+	VIEWS_DIR=$(VIEWS)/128 SAMPLE_PERIOD=$(view_period_128) TOP=$(TOP) VARIANT=$(VARIANT) VARIANT_PATCHED=$(PATCHED_DIR) \
+		VIEWS_COMPARE_UNTIMED="$(VIEWS_COMPARE_UNTIMED)" VIEWS_COMPARE_LIMIT=$(VIEWS_COMPARE_LIMIT) \
+		OPENROAD="timeout $(VIEW_SECONDS) $(OPENROAD)" scripts/views_compare_selftest.sh
+
+# the record of both blocks' revisions, kept in runs/
+VIEWS_COMPARE_RECORD := runs/views_compare.txt
+views-compare-record:
+	@$(MAKE) -k --no-print-directory views-compare; base=$$?; \
+	$(MAKE) -k --no-print-directory VARIANT=t5 views-compare; derivative=$$?; \
+	{ echo "Generated by make views-compare-record, which runs make views-compare and make VARIANT=t5 views-compare"; \
+	  echo "and collects the summary of each revision. A model figure is compared with the flat netlist's at each port,"; \
+	  echo "and a difference over $(VIEWS_COMPARE_LIMIT) ns fails."; \
+	  for folder in build/views/128 build/views/133 build/t5/views/128 build/t5/views/133; do \
+		echo; echo; \
+		if [ -s $$folder/compare/summary.txt ]; then cat $$folder/compare/summary.txt; \
+		else echo "$$folder: no summary, the comparison stopped"; fi; \
+	  done; } > $(VIEWS_COMPARE_RECORD); \
+	echo "views-compare-record: bhs_slice $$base, bhs_slice_t5 $$derivative, record in $(VIEWS_COMPARE_RECORD)"; \
+	exit $$(( base || derivative ))
 
 $(foreach revision,$(VIEW_REVISIONS),$(view_database_$(revision)) $(view_gds_$(revision))):
 	@echo "views: FAIL $@ is missing, and the views never build a database or GDS of their own" >&2; exit 1
