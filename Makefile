@@ -211,13 +211,18 @@ eco133: $(ECO133)/final.odb $(ECO133)/final.gds
 # without stamps every stage runs again, so nothing is deleted while another make may read it
 # then every 133 MHz round in order, its sign-off and its own checks
 # SIGNOFF_FLAGS="--record --release" gives the release run
-# the four-tap block's two revisions come first, then the five-tap derivative's
+# the four-tap block's two revisions and the five-tap derivative's build side by side, each
+# with its own cores and log
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_CONFIG_133 := signoff/$(TOP)_133.toml
+DERIVATIVE_CPUS ?= 7-14
 signoff:
-	$(MAKE) revisions; base=$$?; \
-	$(MAKE) VARIANT=t5 revisions; derivative=$$?; \
+	@mkdir -p build/t5
+	$(MAKE) revisions > build/signoff_bhs_slice.log 2>&1 & base_job=$$!; \
+	$(MAKE) VARIANT=t5 CPUS=$(DERIVATIVE_CPUS) revisions > build/t5/signoff_bhs_slice_t5.log 2>&1; derivative=$$?; \
+	wait $$base_job; base=$$?; \
+	tail -n 2 build/signoff_bhs_slice.log build/t5/signoff_bhs_slice_t5.log; \
 	echo "make signoff: bhs_slice $$base, bhs_slice_t5 $$derivative"; \
 	exit $$(( base || derivative ))
 
