@@ -1,6 +1,19 @@
 --- a/eco/common.tcl
 +++ b/eco/common.tcl
-@@ -259,18 +259,18 @@
+@@ -48,6 +48,12 @@
+     file delete $spef.$corner
+   }
+   file delete $database
++  # the port budgets count from the register nearest the mean clock arrival, which sign-off
++  # picks on the extracted wires, so the constraints are read again once the wires are in;
++  # read before them, the 133 MHz round saw the configuration inputs 0.15 ns better than
++  # sign-off did and left them 0.053 ns short
++  read_sdc constraints/bhs_slice.func.sdc
++  set_propagated_clock [all_clocks]
+   foreach corner $corners {
+     puts "eco: $label, corner $corner"
+     report_checks -path_delay max -scenes $corner -format slack_only -digits 3
+@@ -259,18 +265,18 @@
      }
      if {$choice ne ""} {
        # a scan-tree buffer is sized like any other driver, and stays held against other repairs
