@@ -241,8 +241,8 @@ five-tap derivative ``bhs_slice_t5``.
        registers and the output register, since the multipliers and the
        SRAM-read-to-filter path get none.
      - placement repair at 7.519 ns with the worst path of each class
-       (t5_place_01), instances touched by the derivative's 133 MHz round
-       (t5_full_01)
+       (t5_place_01), sign-off of the 133 MHz revision and the instances its
+       round touched (release_1_2)
    * - D2
      - The released tree used 2.933 of 3.0 ns and 0.576 of 0.6 ns. About 150 um
        more to the farthest sinks is most of one trunk stage, so the same
@@ -252,8 +252,9 @@ five-tap derivative ``bhs_slice_t5``.
      - A tree budget stage by stage from the released block's measured
        arrivals, aiming at 2.8 ns and 0.55 ns, and a routed trial tree in the
        new outline measured at every sink, macro clock pins included.
-     - clock check on the derivative's routed trial (t5_tree_01) and final
-       layout (t5_full_01)
+     - clock check on the routed trials of the released tree (t5_tree_01) and
+       of the derivative's own tree (t5_close_01), and on both final layouts
+       (release_1_2)
    * - D3
      - The derivative's outline, tap points and cases would go into files that
        the four-tap stages hash, so the released databases would be rebuilt
@@ -264,7 +265,7 @@ five-tap derivative ``bhs_slice_t5``.
        and it builds into its own folder.
      - warm build with no four-tap stage redone and the four-tap netlist byte
        for byte that of release 1.1 (t5_synth_01), MD5 sums of the four-tap
-       databases in the release run
+       databases equal to release 1.1's in the release run (release_1_2)
    * - D4
      - A host written for the four-tap format sends one data word per
        coefficient set to a five-tap slice. The set is not written, the macros
@@ -275,4 +276,5 @@ five-tap derivative ``bhs_slice_t5``.
        status word 0 bits 15:8 read 5 at five taps (0 at four, so the four-tap
        netlist is unchanged). A four-tap packet is bad and is counted.
      - five-tap testbench (four-tap packet, bad-packet count and length field),
-       cell names in the netlist, database and GDS (t5_full_01)
+       cell names in the netlist, database, GDS and views (t5_full_01,
+       release_1_2)

@@ -8,7 +8,7 @@ takes the same place between the channelizer and the beamformer. Its outline, it
 coefficient packet and its clock arrivals differ, so it carries its own cell name in
 every view and cannot be placed where the chip expects ``bhs_slice``. What the
 ``bhs_slice`` integration notes say holds for the derivative unless it is given here.
-The figures come from the first full pass (run t5_full_01), which is not signed off.
+Both revisions are signed off, and the figures come from release 1.2 (run release_1_2).
 
 
 Outline and pins
@@ -49,8 +49,8 @@ Clocks
 ======
 
 The neighbours' trees should be balanced to these arrivals, the mean arrival of the
-active edge at the port registers as sign-off measured it on the 128 MHz layout (run
-t5_full_01).
+active edge at the port registers as sign-off measured it on the 128 MHz layout. The
+133 MHz revision keeps the same tree, and its mean arrivals differ by under 1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -59,34 +59,72 @@ t5_full_01).
      - ``clk_sample`` (ns)
      - ``clk_ref`` (ns)
    * - slow (1.08 V, 125 C)
-     - 2.568
-     - 0.763
+     - 2.371
+     - 0.767
    * - typical (1.20 V, 25 C)
-     - 1.660
+     - 1.534
      - 0.492
    * - fast (1.32 V, -40 C)
-     - 1.165
-     - 0.336
+     - 1.076
+     - 0.335
 
-``clk_sample`` arrives about 0.05 ns later than in ``bhs_slice`` at the slow corner.
-Its insertion delay is 2.991 ns and its skew 0.551 ns over all sinks, within the caps
-of 3.0 ns and 0.6 ns.
+``clk_sample`` arrives about 0.15 ns earlier than in ``bhs_slice`` at the slow corner,
+since the derivative's trunk has three buffers where the four-tap block's has five. Its
+insertion delay is 2.675 ns and its skew 0.433 ns over all sinks at the slow corner,
+within the caps of 3.0 ns and 0.6 ns and the derivative's aims of 2.8 ns and 0.55 ns.
+The spread at the port registers is 0.183 ns (slow).
+
+
+Port budgets
+============
+
+Each budget counts from the mean arrival above and is the share of the period that the
+specification gives the neighbour (section Clocking), so it follows the period of the
+revision that the chip runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - 128 MHz (ns)
+     - 133 MHz (ns)
+   * - ``ch_data``, ``ch_valid`` (input delay)
+     - 45% of the period
+     - 3.516
+     - 3.384
+   * - ``bf_*`` (output delay)
+     - 40% of the period
+     - 3.125
+     - 3.008
+   * - ``cfg_*``, ``sts_ready`` in, ``cfg_ready``, ``sts_*`` out
+     - 50% of the period
+     - 3.906
+     - 3.760
+   * - ``tref_epoch``, ``tref_time`` (on ``clk_ref``)
+     - 40% of 50 ns
+     - 20.0
+     - 20.0
+
+The tightest port path at 128 MHz is the status stream's ``sts_ready`` into the status
+word registers, with +0.131 ns at the slow corner. At 133 MHz the five worst setup paths
+are plan macro reads inside the block (+0.088 ns), and every port path keeps more.
 
 
 Power
 =====
 
-Sign-off read 82.00 mW on the workload run at 128 MHz and a static IR drop of 0.090%
-(1.08 mV) from the TopMetal1 pins. The supply straps have the same width and pitch as
-in ``bhs_slice``, 29 VDD and 30 VSS pins across the wider die.
+Sign-off read 81.79 mW on the workload run at 128 MHz and 84.96 mW at 133 MHz, and a
+static IR drop of 0.090% (1.08 mV) at 128 MHz and 0.094% (1.13 mV) at 133 MHz from the TopMetal1 pins. The supply
+straps have the same width and pitch as in ``bhs_slice``, 29 VDD and 30 VSS pins across
+the wider die.
 
 
 Revisions
 =========
 
 The 133 MHz revision is the 128 MHz database after ECO round 1, with the same outline,
-pins, macros, power grid and clock tree. Its clock arrivals are those above to within
-1 ps.
+pins, macros, power grid and clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -94,12 +132,34 @@ pins, macros, power grid and clock tree. Its clock arrivals are those above to w
    * - Item
      - 128 MHz
      - 133 MHz
-   * - setup and hold slack (sign-off)
-     - +0.106 ns, +0.080 ns
-     - +0.024 ns, +0.081 ns
+   * - setup slack, slow corner (sign-off)
+     - +0.131 ns
+     - +0.088 ns
+   * - hold slack, fast corner (sign-off)
+     - +0.055 ns
+     - +0.062 ns
+   * - clock insertion and skew, slow corner
+     - 2.675 ns, 0.433 ns
+     - 2.668 ns, 0.426 ns
    * - cells changed against the 128 MHz database
      -
-     - 29 resized, 6 added (2 hold delay cells, 4 antenna diodes)
+     - 36 of 50,439 (0.071%): 26 resized, 10 added (hold delay cells and antenna
+       diodes), 17 moved
    * - power on the workload run
-     - 82.00 mW
-     - 85.18 mW
+     - 81.79 mW
+     - 84.96 mW
+
+
+Views
+=====
+
+``make VARIANT=t5 views`` writes both revisions' views under ``build/t5/views/128`` and
+``build/t5/views/133``, every one under the cell name ``bhs_slice_t5``: the GDS, an
+abstract LEF with pins, obstructions and the TopMetal1 straps, Liberty timing models and
+SPEF at the slow, typical and fast corners, the netlist with and without supply pins,
+and the SDC of the ``func`` and ``shift`` modes. ``runs/views_1_2.txt`` lists every
+file with its size and MD5 sum. The timing models were compared with the flat netlists
+(``make VARIANT=t5 views-compare``, ``runs/views_compare.rst``): they leave out the
+on-chip-variation derate of the paths behind their setup and hold arcs, by up to
+0.264 ns at the inputs, so a chip that times the block by its models must add that margin,
+or time it flat with the netlist and SPEF.

@@ -915,7 +915,7 @@ Five-tap derivative
 ===================
 
 ``bhs_slice_t5`` is the block built with ``TAPS`` = 5. Its RTL, flow scripts and ECO
-scripts are those of ``bhs_slice`` (three scripts with a patch, see Build), and its
+scripts are those of ``bhs_slice`` (five scripts with a patch, see Build), and its
 ports, pin edges and pin order are the same. It takes the same way to sign-off, at
 128 MHz on its routed database and at 133 MHz after a timing ECO under the same rules.
 The four-tap block stays as released.
@@ -976,11 +976,18 @@ all carry ``bhs_slice_t5``. ``make VARIANT=t5`` builds the derivative into
 (and a file of the same name in ``eco/t5`` after ``eco/settings.tcl``, where there is
 one), and links ``bhs_slice_t5``. Where the derivative needs other code, its folder holds
 a patch on the released script, which make applies to a copy in ``build/t5/patched``
-and the derivative runs in place of the released script. There are three. The tree
-script hangs the SRAM clock pins only on leaves of the register tree
-(``flow/t5/cts.patch``, run t5_tree_01), and the routed-database ECO of the flow and of
-the 133 MHz rounds looks cells and nets up through the timer, since the database does
-not find an escaped name (``flow/t5/eco.patch``, ``eco/t5/common.patch``). The four-tap
+and the derivative runs in place of the released script. There are five. Placement
+repair buffers the coefficient macros' distant read-data pins (``flow/t5/repair.patch``,
+see Coefficient read data). The tree script hangs the SRAM clock pins only on leaves of
+the register tree (run t5_tree_01), rebuilds the plan store's write-data tree by halves
+and moves late clock gates up the tree (``flow/t5/cts.patch``, see Clock budget). The
+routed-database ECO of the flow and of the 133 MHz rounds looks cells and nets up
+through the timer, since the database does not find an escaped name, and reads the
+constraints again after each extraction, so that its port budgets count from the
+reference register that sign-off picks on extracted wires (``flow/t5/eco.patch``,
+``eco/t5/common.patch``). The 133 MHz round reads slack, slew and capacitance on its own
+extraction after it reroutes and repairs what misses before it writes the database
+(``eco/t5/round_1.patch``). The four-tap
 stages hash exactly the inputs that they hashed at release 1.1, so a change made for the
 derivative rebuilds none of them. The derivative's test cases lie in
 ``tests/cases/t5``.
@@ -1006,6 +1013,58 @@ delay-line macro west of the coefficient macro at the top of each lane, the plan
 in the south band, and the pins in the same order on the same edges
 (``doc/pin_order_t5.csv``).
 
+Coefficient read data
+---------------------
+
+The 48-bit coefficient macro is 180 um wider than the four-tap one, and its 40 used
+read-data pins spread over 596 um of its south edge (x = 1147 to 1743 um), while each
+lane's staging registers sit west of the pins' middle. On the first pass's placed and
+repaired database (run t5_full_01), the distance from each pin to its load was:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 20 20
+
+   * - Path
+     - staging registers, mean x (um)
+     - pin to load, mean and farthest (um)
+     - placed estimate, worst (fF)
+     - routed, worst (fF)
+   * - 0
+     - 1320
+     - 99, 234
+     - 44.35
+     - 53.55
+   * - 1
+     - 1304
+     - 97, 223
+     - 41.52
+     - 62.84
+   * - 2
+     - 1218
+     - 172, 288
+     - 53.68
+     - 70.37
+   * - 3
+     - 1349
+     - 63, 171
+     - 33.43
+     - 35.13
+
+Path 2's staging registers lie about 230 um west of the pins' middle, against 96 to
+141 um in the other lanes, so its pins reach farthest. Placement repair put a wire
+buffer on each of these nets as far from the pin as its estimate allowed, and the
+routed wire at the slow corner, scaled as sign-off scales it, read 1.31 times that
+estimate, over the macro's limit of 64 fF. In the derivative, placement repair puts a
+sg13g2_buf_4 just outside the macro's halo on each read-data pin whose farthest load
+lies more than 60 um away, and holds it there against later repair
+(``flow/t5/repair.patch``). The coefficient read path has about 2 ns of setup slack,
+so the buffer costs nothing that matters. ``make macro-outputs`` lists the worst three
+pins of each macro type on the placed database and on the final one and fails where a
+pin keeps less than 5% of its limit. On the signed-off layouts of both revisions the
+worst coefficient read-data pin carries 13.62 fF and the worst SRAM output of any kind
+19.76 fF (run release_1_2).
+
 Clock budget
 ------------
 
@@ -1013,67 +1072,88 @@ The caps are those of section Clocking, 3.0 ns of insertion and 0.6 ns of skew o
 sinks at the slow corner. The derivative aims at 2.8 ns and 0.55 ns. The budget below
 starts from the four-tap block's measured arrivals on its signed-off layout, stage by
 stage along its latest register path, by ``scripts/clock_stages.tcl`` at the slow corner
-without derates.
+without derates. The trial column is the released tree script in the derivative's
+outline (run t5_tree_01), and the last column the derivative's own tree on its routed
+trial (run t5_close_01).
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 16 16 16
+   :widths: 40 15 15 15 15
 
    * - Stage, slow corner
      - ``bhs_slice`` measured (ns)
      - ``bhs_slice_t5`` budget (ns)
-     - ``bhs_slice_t5`` trial (ns)
-   * - port driver and trunk, five sg13g2_buf_16 to the hub
+     - released tree, trial (ns)
+     - ``bhs_slice_t5`` tree (ns)
+   * - port driver and trunk to the hub (five sg13g2_buf_16, three in the derivative)
      - 0.583
      - 0.60
      - 0.575
+     - 0.389
    * - root of the register tree at the hub
      - 0.212
      - 0.21
+     - 0.211
      - 0.211
    * - lane branches, levels 1 to 4
      - 1.404
      - 1.40
      - 1.269
+     - 1.281
    * - last branch levels
      - 0.474
      - 0.35
      - 0.483
+     - 0.528
    * - leaf
      - 0.260
      - 0.20
      - 0.259
+     - 0.223
    * - latest register without a clock gate
      - 2.933
      - 2.76
      - 2.797
+     - 2.632
    * - clock gate (sg13g2_slgcp_1)
      - 0.270
      - 0.27
      - 0.213
+     - 0.217
    * - gated tree below the gate
      - 0.967
      - 0.95
      - 1.252
+     - 0.755
    * - latest register behind a clock gate
      - 2.763
      - 2.76
      - 2.988
+     - 2.672
 
 The four-tap block's latest register hangs on a leaf below a lane 3 delay-line macro,
 whose last branch wire goes round the macro, so the budget takes 0.18 ns out of its last
-branch levels and leaf. The trial is the routed trial tree of run t5_tree_01, in the derivative's
-outline.
-
+branch levels and leaf. In the released tree script the derivative's latest registers
+were the plan store's write-data registers, 128 flops in one row of the south channel,
+1,484 um long, whose gated tree took 1.25 ns. The derivative's tree script differs in
+three ways. The trunk steps 400 um, since a sg13g2_buf_16 stage costs 0.12 ns whatever
+the length of its double-width wire at these distances. The plan store's write-data
+tree is rebuilt as a binary tree that halves the registers at the median of their
+longer side, with a buffer at the centre of each part. A clock gate whose registers
+arrive later than the ungated registers' mean by more than half a balance step moves up
+the tree by one buffer a round, just as an early gate gets a buffer in front of it. The
+routed trial then read 2.672 ns of insertion and 0.430 ns of skew over all sinks, the
+16 SRAM clock pins among them (2.303 to 2.566 ns).
 
 First full pass
 ---------------
 
-The derivative's first pass (run t5_full_01) is not signed off. Both revisions meet
-timing at every corner, the clock caps, the IR-drop limit, DRC and LVS. Sign-off fails
+The derivative's first pass (run t5_full_01) was not signed off. Both revisions met
+timing at every corner, the clock caps, the IR-drop limit, DRC and LVS. Sign-off failed
 only its capacitance check, on two read-data outputs of the path 2 coefficient macro
-(worst 70.37 fF against the macro's limit of 64 fF), which the flow does not buffer at
-the pin, and at 133 MHz on one register output that the ECO round routed again.
+(worst 70.37 fF against the macro's limit of 64 fF), which the flow did not buffer at
+the pin, and at 133 MHz on one register output that the ECO round routed again. Both
+are fixed at their cause in the signed-off revisions below.
 
 .. list-table::
    :header-rows: 1
@@ -1100,6 +1180,48 @@ the pin, and at 133 MHz on one register output that the ECO round routed again.
    * - instances touched by the ECO
      -
      - 35 of 50,407 (0.069%)
+
+Signed-off revisions
+--------------------
+
+Release 1.2 (run release_1_2) built both revisions from a clean checkout. Each passed
+every check of sign-off with the release bars on its own figures, and the project's own
+checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - 128 MHz
+     - 133 MHz, ECO round 1
+   * - setup slack, slow corner
+     - +0.131 ns (``sts_ready`` input)
+     - +0.088 ns (plan macro read)
+   * - hold slack, fast corner
+     - +0.055 ns (plan macro address)
+     - +0.062 ns (plan macro address)
+   * - clock insertion and skew, slow corner
+     - 2.675 ns, 0.433 ns
+     - 2.668 ns, 0.426 ns
+   * - worst SRAM output, slow corner
+     - 19.57 fF (plan macro), 13.62 fF (coefficient macro)
+     - 19.76 fF (plan macro), 13.62 fF (coefficient macro)
+   * - worst cell output capacitance, slow corner
+     - 295.6 fF against 300 fF
+     - 298.0 fF against 300 fF
+   * - utilization at the floorplan, final
+     - 52.98%, 58.47%
+     - 52.98%, 58.47%
+   * - power on the workload run
+     - 81.79 mW
+     - 84.96 mW
+   * - static IR drop, VDD
+     - 0.090% (1.08 mV)
+     - 0.094% (1.13 mV)
+   * - instances touched by the ECO
+     -
+     - 0.071% (36 of 50,439)
 
 Verification
 ============

@@ -217,6 +217,53 @@ macros and the tie cells.
      - 0 (router and kit deck)
      - 1945255
      - 50413
+   * - t5_close_01, 128 MHz (first attempt)
+     - GDS, sign-off SIGNOFF FAIL (grid and drop: read-data buffers' supplies unconnected)
+     - 0.015
+     - 0.000
+     - 0.055
+     - 0
+     - 0 (router and kit deck)
+     - 1944897
+     - 50450
+   * - release_1_2, ``bhs_slice``
+     - GDS, SIGNOFF PASS with --release; own checks pass; databases of release 1.1
+     - 0.158
+     - 0.000
+     - 0.018
+     - 0
+     - 0 (router and kit deck)
+     - 1758393
+     - 43567
+   * - release_1_2, ``bhs_slice_133``
+     - ECO round 1, GDS, SIGNOFF PASS with --release; own checks pass
+     - 0.016
+     - 0.000
+     - 0.026
+     - 0
+     - 0 (router and kit deck)
+     - 1758856
+     - 43581
+   * - release_1_2, ``bhs_slice_t5``
+     - GDS, SIGNOFF PASS with --record and with --release after it (record alone failed in
+       the release run); own checks pass
+     - 0.131
+     - 0.000
+     - 0.055
+     - 0
+     - 0 (router, kit deck and its extra rules)
+     - 1944823
+     - 50439
+   * - release_1_2, ``bhs_slice_t5_133``
+     - ECO round 1, GDS, SIGNOFF PASS with --record and with --release after it (record
+       alone failed in the release run); own checks pass
+     - 0.088
+     - 0.000
+     - 0.062
+     - 0
+     - 0 (router and kit deck)
+     - 1944992
+     - 50449
 
 The records are ``synth_01.rst`` (cell count against TAPS), ``place_01.rst``,
 ``place_02.rst``, ``place_03.rst``, ``full_01.rst``, ``cts_02.rst`` (tree changes judged
@@ -232,11 +279,14 @@ the kit's library from a clean checkout with the release bars),
 ``mutants_01.rst``, ``mutants_02.rst`` and ``mutants_03.rst`` (the case that answers
 survivor 93 in both builds), and for the five-tap derivative
 ``t5_synth_01.rst`` (its first synthesis), ``t5_place_01.rst`` (the netlist judged at
-7.519 ns), ``t5_tree_01.rst`` (the routed trial tree) and ``t5_full_01.rst`` (the first
-full pass of both revisions). The t5_tree_01 row holds the flow's own figures on
+7.519 ns), ``t5_tree_01.rst`` (the routed trial tree), ``t5_full_01.rst`` (the first
+full pass of both revisions), ``t5_close_01.rst`` (the closure changes, the routed trial of
+the derivative's own tree and two attempts stopped short of sign-off) and
+``release_1_2.rst`` (all four revisions from a clean checkout with the release bars), and
+for the hand-off views ``views_compare.rst`` (timing models against the flat netlists). The t5_tree_01 row holds the flow's own figures on
 global-route parasitics after detailed routing. The rows of the full runs
 hold sign-off's figures of the extracted layout (slow corner setup, worst hold of any
 corner), and their cell count is sign-off's placed cells (no fill or tap cells).
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures of kitlib_01
-for both revisions of ``bhs_slice`` and of t5_full_01 for both revisions of
+for both revisions of ``bhs_slice`` and of release_1_2 for both revisions of
 ``bhs_slice_t5``.

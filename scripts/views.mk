@@ -26,10 +26,22 @@ view_files = $(TOP).gds $(TOP).lef $(TOP).v $(TOP).pg.v \
 	$(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),$(TOP).$(mode).sdc)
 
-.PHONY: views $(addprefix views-,$(VIEW_REVISIONS)) pin-order check-pin-order \
+.PHONY: views views-manifest $(addprefix views-,$(VIEW_REVISIONS)) pin-order check-pin-order \
 	views-compare $(addprefix views-compare-,$(VIEW_REVISIONS)) views-compare-selftest views-compare-record
 
 views: $(addprefix views-,$(VIEW_REVISIONS))
+
+# every view file of both revisions with its size and MD5 sum, from the views as they stand
+views-manifest:
+	@for revision in $(VIEW_REVISIONS); do for file in $(view_files); do \
+		if [ ! -s $(VIEWS)/$$revision/$$file ]; then \
+			echo "views-manifest: FAIL $(VIEWS)/$$revision/$$file is missing or empty" >&2; exit 1; fi; \
+	done; done
+	@{ echo "# views of $(TOP), written by make$(if $(VARIANT), VARIANT=$(VARIANT)) views-manifest: file, bytes, MD5"; \
+	for revision in $(VIEW_REVISIONS); do for file in $(view_files); do \
+		echo "$$revision/$$file $$(stat -c %s $(VIEWS)/$$revision/$$file) $$(md5sum < $(VIEWS)/$$revision/$$file | cut -d ' ' -f 1)"; \
+	done; done; } > $(VIEWS)/manifest.txt
+	@cat $(VIEWS)/manifest.txt
 
 define view_rules
 views-$(1): $(addprefix $(VIEWS)/$(1)/,$(view_files))

@@ -30,111 +30,96 @@ rises from the `clk_sample` pin up the channel between the delay-line and coeffi
 macros. Cells without a hierarchical name take the unit of the cells they drive, and the
 clock and scan-enable buffers are grey.
 
-This is release 1.1, commit b1eec89. Both revisions are signed off on the kit's cell
-library: one `make signoff` in a fresh clone of that commit, with an empty `build/` and
-`SIGNOFF_FLAGS=--release`, built the 128 MHz database, ran `signoff run --release` on it
-(SIGNOFF PASS), passed the own checks, applied the 133 MHz ECO round, ran
-`signoff run --release` on that (SIGNOFF PASS) and passed its own checks, the instance
-count among them (`runs/release_1_1.rst`).
-
-Since release 1.0 the library of record has changed and the design has not. Sign-off used
-to read the OpenROAD flow scripts' copy of the cell library (revision 0.1.3), while the
-flow, the ECO and the hand-off views read the kit's (0.1.4). Both configurations now take
-the kit's Liberty, LEF, GDS and CDL and the kit's SRAM views from
-`signoff/bhs_slice.kit.toml`. Revision 0.1.4 gives input pins a capacitance range, which
-costs about 0.05 ns of setup and of fast-corner hold on the worst paths
-(`runs/kitlib_01.rst`). Both databases are the same as in release 1.0, and the 133 MHz
-revision still needs only ECO round 1.
+This is release 1.2, commit 9b69156. It holds the four-tap block `bhs_slice` at 128 MHz and
+its 133 MHz revision `bhs_slice_133`, unchanged from release 1.1, and the five-tap
+derivative `bhs_slice_t5` with its 133 MHz revision `bhs_slice_t5_133`. One
+`make signoff SIGNOFF_FLAGS=--release` in a fresh clone of that commit, with an empty
+`build/`, built all four revisions side by side and ran sign-off and the project's own
+checks on each (`runs/release_1_2.rst`). Both four-tap revisions gave SIGNOFF PASS, and
+their databases are byte for byte those of release 1.1. Both derivative revisions passed
+every check but `record`, which compared their figures with those of the derivative's
+first pass: the closure changed the count of excepted endpoints (12,634 against 12,658),
+and that count must match exactly, so `make signoff` ended with status 2. On the same
+databases, `signoff run --record` then wrote the derivative's figures (SIGNOFF PASS, the
+kit's extra DRC rules included), and `signoff run --release` gave SIGNOFF PASS for both
+derivative revisions.
 
 ## Targets and results
 
-| target | limit | 128 MHz revision | 133 MHz revision |
-|---|---|---|---|
-| sample clock, slow corner with OCV | 7.8125 ns, then 7.519 ns | setup slack +0.158 ns | setup slack +0.016 ns |
-| hold, every corner | no violation | +0.018 ns (fast), +0.257 ns (slow) | +0.026 ns (fast), +0.252 ns (slow) |
-| clock insertion, slow corner | 3.0 ns or less | 2.933 ns | 2.929 ns |
-| clock skew, slow corner | 0.6 ns or less | 0.576 ns | 0.583 ns |
-| instances touched by the ECO | 3% or less | | 0.140% (61 of 43,567) |
-| outline | die at most 3,075,050 um2 (2140.80 x 1436.40 um) | 3,075,045 um2 | the same, frozen |
-| cells | about 32,000 (TAPS 3 to 5) | 31,926 logic cells at TAPS = 4 | the same netlist |
-| SRAMs | 12 | 12 | 12, frozen |
-| utilization | 53% at the floorplan | 53.00% at the floorplan, 58.65% final | 58.67% final |
-| scan_en settling | one sample period | 2.676 ns | 2.672 ns |
-| throughput | 1 sample per cycle per path | 1.0 | 1.0 |
-| latency | 11 + D cycles or fewer | 8 + D | 8 + D |
-| power on the workload run | | 76.12 mW | 79.09 mW |
-| static IR drop | 3% per rail | 0.092% (1.10 mV) | 0.096% (1.15 mV) |
-| DRC, LVS | clean, no waiver | clean; density not checked | clean; density not checked |
-| sign-off | SIGNOFF PASS with --release | SIGNOFF PASS | SIGNOFF PASS |
+| target | limit | `bhs_slice` | `bhs_slice_133` | `bhs_slice_t5` | `bhs_slice_t5_133` |
+|---|---|---|---|---|---|
+| sample clock, slow corner with OCV | 7.8125 ns, then 7.519 ns | setup +0.158 ns | setup +0.016 ns | setup +0.131 ns | setup +0.088 ns |
+| hold, every corner | no violation | +0.018 ns (fast) | +0.026 ns (fast) | +0.055 ns (fast) | +0.062 ns (fast) |
+| clock insertion, slow corner | 3.0 ns or less (derivative's aim 2.8 ns) | 2.933 ns | 2.929 ns | 2.675 ns | 2.668 ns |
+| clock skew, slow corner | 0.6 ns or less (derivative's aim 0.55 ns) | 0.576 ns | 0.583 ns | 0.433 ns | 0.426 ns |
+| worst SRAM output, slow corner | 64 fF | 45.37 fF | 45.37 fF | 19.57 fF | 19.76 fF |
+| instances touched by the ECO | 3% or less | | 0.140% (61 of 43,567) | | 0.071% (36 of 50,439) |
+| outline | die at most 3,075,050 and 3,407,450 um2 | 3,075,045 um2 | frozen | 3,407,443 um2 | frozen |
+| cells | about 32,000 at TAPS = 4, about 36,500 at TAPS = 5 | 31,926 logic cells | the same netlist | 37,774 logic cells | the same netlist |
+| SRAMs | 12 | 12 | 12, frozen | 12 | 12, frozen |
+| utilization | 53% at the floorplan | 53.00%, 58.65% final | 58.67% final | 52.98%, 58.47% final | 58.47% final |
+| throughput | 1 sample per cycle per path | 1.0 | 1.0 | 1.0 | 1.0 |
+| latency | 11 + D cycles or fewer | 8 + D | 8 + D | 8 + D | 8 + D |
+| power on the workload run | | 76.12 mW | 79.09 mW | 81.79 mW | 84.96 mW |
+| static IR drop | 3% per rail | 0.092% | 0.096% | 0.090% | 0.094% |
+| DRC, LVS | clean, no waiver | clean | clean | clean, extra rules clean | clean |
+| sign-off | SIGNOFF PASS with --release | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
-Every figure comes from the release run of commit b1eec89 (`runs/release_1_1.rst`):
-sign-off's report for slack, outline, cells, throughput, latency, power, drop, DRC and
-LVS, and the project's own checks for clock insertion and skew, utilization, scan_en
-settling and the instance count. The same sign-off figures were first measured in run
-kitlib_01, which `runs/signoff.csv` records. The release rebuilt both databases bit for
-bit. This is a single flat level, so flat timing is sign-off's own timing.
+Every figure comes from release_1_2 on commit 9b69156: sign-off's reports for slack,
+outline, cells, throughput, latency, power, drop, DRC and LVS, and the project's own
+checks for clock insertion and skew, SRAM output capacitance, utilization and the
+instance count. The derivative's sign-off verdicts are those of the `--record` and
+`--release` runs on the release's databases. The four-tap figures equal those of release
+1.1, whose databases the release rebuilt bit for bit, and `runs/signoff.csv` holds them
+from run kitlib_01 and the derivative's from release_1_2. This is a single flat level,
+so flat timing is sign-off's own timing. DRC does not check density, which is left to the
+chip.
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the RTL at full size (frozen at
-full_01), the reference model and its generated cases, the self-checking testbench
-(eight runs, passing on the RTL and on both revisions' netlists), coverage and mutants in
-CI, constraints for the `func` and `shift` modes, and the flow from synthesis through a
-timing ECO on the routed database to GDS, in a fixed outline. The 128 MHz revision and the
-133 MHz revision, one ECO round on it (sizing and 11 hold delay cells), are both signed off
-with `--release` on the kit's library, with `signoff/pending` empty, and the project's own
-scan shift, four-state reset, clock insertion and skew, scan control settling,
-utilization and TopMetal2 checks pass on both, with the instance count on the 133 MHz
-revision. Sign-off, the flow, the ECO and the hand-off views (`make views`) read one
-library, and the flow's extraction reads sign-off's worst slack exactly at every corner
-(`make correlate`). The pin order is kept in `doc/pin_order.csv`.
+Closed for all four revisions: the specification and interface (`doc/`), the RTL at full
+size, the reference model and its generated cases, the self-checking testbench (passing
+on the RTL and on every revision's netlists), coverage and mutants, constraints for the
+`func` and `shift` modes, the flow from synthesis through a timing ECO on the routed
+database to GDS in a fixed outline, sign-off with `--release` and `signoff/pending`
+empty, and the project's own scan shift, four-state reset, clock insertion and skew,
+scan control settling, utilization, TopMetal2 and SRAM output checks, with the instance
+count on the 133 MHz revisions. Each own check fails on its bad input. The pin order is
+kept in `doc/pin_order.csv` and `doc/pin_order_t5.csv`.
 
-Open: the skew margin is thin (0.576 ns and 0.583 ns against 0.6 ns), set by one
-register-tree leaf below the lane 3 delay-line macro that is driven from above it. The
-fast-corner hold margin is thin, +0.018 ns at 128 MHz and +0.026 ns at 133 MHz, at the
-configuration stream's input registers. Three mutants of the first draw survive and are
-argued in `runs/mutants_01.rst` to have no effect at the ports; gate-level mutants were
-not run. DRC does not check density, and fill is left to the chip. The hand-off views
-were built but not compared with another tool, and their written constraints name an
-internal reference register, so they serve with the netlist and SPEF and not with the
-timing models.
+Open:
+
+- Release 1.2's `make signoff` ended with status 2, on the derivative's `record` check
+  alone (see above). A clean run with the derivative's recorded figures in place was not
+  repeated.
+- `bhs_slice` and `bhs_slice_133`: the skew margin is thin (0.576 ns and 0.583 ns
+  against 0.6 ns), and so is the fast-corner hold margin at the configuration stream's
+  input registers (+0.018 ns and +0.026 ns).
+- Two mutants survive in both builds (9, the time flag synchronizer's first stage
+  inverted, and 95, a dwell-unit register without reset), argued in
+  `runs/mutants_03.rst` to have no effect at the ports; gate-level mutants were not run.
+- The timing models differ from the flat netlists by more than 20 ps at every timed
+  port, up to 0.28 ns at the configuration inputs (`runs/views_compare.rst`): the models
+  carry no on-chip-variation derate in their check arcs, and their clock-to-output arcs
+  are 24 to 53 ps off. The models serve with that margin added, or the netlist and SPEF
+  serve in their place.
 
 ## Five-tap derivative
 
 `bhs_slice_t5` is the same block built with a five-tap filter and its own outline
 (2253.60 x 1512.00 um), under its own cell name in every view, with the same ports, pin
-order and clocks. It is built by `make VARIANT=t5` into `build/t5`, and it is not signed
-off yet: its first full pass to GDS at 128 MHz and through ECO round 1 to 133 MHz ran on
-commit ede7093 (`runs/t5_full_01.rst`), with the remaining misses in `signoff/pending`.
-Release 1.1 of `bhs_slice` above is unchanged by it: the four-tap netlist and databases
-are byte for byte those of release 1.1.
+order and clocks. It is built by `make VARIANT=t5` into `build/t5`, from the released
+stage and ECO scripts with the derivative's settings and five patches (specification,
+section Five-tap derivative). Its closure (`runs/t5_close_01.rst`) buffered the
+coefficient macros' distant read-data pins beside the macro, which took the worst
+SRAM output from 70.37 fF to under 20 fF, rebuilt the plan store's write-data clock
+tree, moved late clock gates up the tree and shortened the trunk, which brought the
+tree from 2.991 ns and 0.551 ns to 2.675 ns and 0.433 ns, and made the ECO read slack,
+slew and capacitance on its own extraction with sign-off's port references after every
+reroute.
 
 ![placement of bhs_slice_t5 by unit](runs/final_units_t5.png)
 
-| target | limit | 128 MHz revision | 133 MHz revision |
-|---|---|---|---|
-| sample clock, slow corner with OCV | 7.8125 ns, then 7.519 ns | setup slack +0.106 ns | setup slack +0.024 ns |
-| hold, every corner | no violation | +0.080 ns (fast), +0.243 ns (slow) | +0.081 ns (fast), +0.243 ns (slow) |
-| clock insertion, slow corner | 3.0 ns or less (aim 2.8 ns) | 2.991 ns | 2.982 ns |
-| clock skew, slow corner | 0.6 ns or less (aim 0.55 ns) | 0.551 ns | 0.541 ns |
-| capacitance at cell and macro pins | Liberty limits | 2 macro outputs over, worst 70.37 fF against 64 fF | 3 pins over, the same worst |
-| instances touched by the ECO | 3% or less | | 0.069% (35 of 50,407) |
-| cells | about 36,500 at TAPS = 5, at most 73,000 | 37,774 logic cells | the same netlist |
-| utilization | 53% at the floorplan | 52.98% at the floorplan, 58.48% final | 58.48% final |
-| latency | 11 + D cycles or fewer | 8 + D | 8 + D |
-| power on the workload run | | 82.00 mW | 85.18 mW |
-| static IR drop | 3% per rail | 0.090% (1.08 mV) | 0.093% (1.12 mV) |
-| DRC, LVS | clean, no waiver | clean; density not checked | clean; density not checked |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL, electrical alone | SIGNOFF FAIL, electrical alone |
-
-The figures come from sign-off's reports and the project's own checks in run
-t5_full_01, whose databases a fresh clone of commit ede7093 rebuilt bit for bit. The netlist was judged on a placed run at 7.519 ns before it was frozen
-(`runs/t5_place_01.rst`): the five-input sum kept +1.8 ns there, so it got no register
-stage and the latency stays 8 + D. A routed trial tree (`runs/t5_tree_01.rst`) showed
-two plan macros clocked from the tree builder's gate tree, 0.4 ns early, which the
-derivative's tree script now prevents. Open for closure: the three pins over their
-capacitance limit, the clock tree's aims (2.8 ns and 0.55 ns, missed by the plan store's
-gated tree across the south band), and every other item that is open for `bhs_slice`.
 The derivative's pins are in `doc/pin_order_t5.csv` and its integration notes in
 `doc/integration_t5.rst`.
 
@@ -151,12 +136,15 @@ from `$PDK_ROOT/ihp-sg13g2`; no kit file is copied into the repository.
 |---|---|
 | `make ci` | the test command: sign-off of the sources (lock, design, bench, coverage, mutants) and the 133 MHz testbench, the flow through placement with its constraint, floorplan and pin-order checks, and the early sign-off on the placed database, then the same for the five-tap derivative without coverage and mutants |
 | `make finish` | synthesis through the GDS, one database per stage in `build/pnr/`: floorplan, grid, placement, repair, clock tree, route, ECO on the routed database, finishing |
-| `make signoff` | everything from a clean build, then `signoff run` and the project's own checks (`make own-checks`), then the 133 MHz ECO rounds, their sign-off and `make own-checks-133`, for `bhs_slice` and then for `bhs_slice_t5` |
+| `make signoff` | everything from a clean build, for `bhs_slice` and `bhs_slice_t5` side by side: `signoff run` and the project's own checks (`make own-checks`), then the 133 MHz ECO rounds, their sign-off and `make own-checks-133` |
 | `make VARIANT=t5 finish` | the five-tap derivative's stages into `build/t5/`, and any other target for the derivative in the same way |
-| `make signoff SIGNOFF_FLAGS=--release` | the same with the release bars, as release 1.1 was run |
+| `make signoff SIGNOFF_FLAGS=--release` | the same with the release bars, as release 1.2 was run |
 | `make own-checks-133` | the own checks on the 133 MHz layout, with the count of instances that the ECO touched |
 | `make eco133` | the 133 MHz ECO rounds of `eco/` on the signed-off 128 MHz database, into `build/eco133/` |
 | `make views` | the hand-off views of both revisions into `build/views/` (GDS, abstract LEF, Liberty and SPEF at three corners, netlists, SDC by mode) |
+| `make views-compare` | times each revision's slow timing model beside its flat netlist, SPEF and sign-off's constraints, port by port (`runs/views_compare.txt` from `make views-compare-record`) |
+| `make views-manifest` | lists every view file with its size and MD5 sum (`runs/views_1_2.txt`) |
+| `make macro-outputs` | the own check of every SRAM output pin's capacitance on the placed and final databases (part of `make own-checks`) |
 | `make unit-picture` | the layout picture by unit, `runs/final_units.png`, from the 128 MHz database |
 | `make correlate` | times both revisions on the flow's own extraction, one corner a session, for comparison with sign-off (after the own checks) |
 | `$PYTHON_EXE scripts/library_views.py` | compares the kit's cell and SRAM views with the OpenROAD flow scripts' copy (`runs/library_views.txt`) |
