@@ -44,8 +44,8 @@ once more on the same databases against the new figures:
      - SIGNOFF PASS, 30 passed
    * - ``bhs_slice_t5_133``
      - SIGNOFF FAIL, record alone (30 passed)
-     - @T5133REC@
-     - @T5133REL@
+     - SIGNOFF PASS, 30 passed, 862 rules clean
+     - SIGNOFF PASS, 31 passed
 
 A clean ``make signoff`` with the derivative's new figures in ``runs/signoff.csv`` was
 not repeated, so the release's own status stays 2.
@@ -193,6 +193,33 @@ Every own check passed on all four revisions.
 Scan shift through the nine chains, the four-state reset simulation, scan control
 settling and the TopMetal2 check passed as well on each revision.
 
+``make macro-outputs`` on the derivative, the worst three SRAM output pins of each
+macro type on its placed database and on its 133 MHz layout (the 128 MHz layout's
+coefficient and delay-line pins read the same, and its worst plan pin 19.57 fF)::
+
+    placed, 4_repair.odb on the placement estimate
+      RM_IHPSG13_1P_256x48_c2_bm_bist    lanes[3].lane.u_coef_fetch.u_sram.wide.macro/A_DOUT[37]     11.12 fF of 64.00
+      RM_IHPSG13_1P_256x48_c2_bm_bist    lanes[3].lane.u_coef_fetch.u_sram.wide.macro/A_DOUT[28]     11.10 fF of 64.00
+      RM_IHPSG13_1P_256x48_c2_bm_bist    lanes[0].lane.u_coef_fetch.u_sram.wide.macro/A_DOUT[27]     10.49 fF of 64.00
+      RM_IHPSG13_1P_256x64_c2_bm_bist    plan_store.macros[0].low.macro/A_DOUT[53]                   17.43 fF of 64.00
+      RM_IHPSG13_1P_256x64_c2_bm_bist    plan_store.macros[0].high.macro/A_DOUT[16]                  16.70 fF of 64.00
+      RM_IHPSG13_1P_256x64_c2_bm_bist    plan_store.macros[1].low.macro/A_DOUT[1]                    16.58 fF of 64.00
+      RM_IHPSG13_2P_256x32_c2_bm_bist    lanes[3].lane.u_delay_line.u_sram.macro/B_DOUT[20]          21.20 fF of 64.00
+      RM_IHPSG13_2P_256x32_c2_bm_bist    lanes[0].lane.u_delay_line.u_sram.macro/B_DOUT[20]          18.59 fF of 64.00
+      RM_IHPSG13_2P_256x32_c2_bm_bist    lanes[0].lane.u_delay_line.u_sram.macro/B_DOUT[0]           16.42 fF of 64.00
+
+    final 133 MHz database, own extraction scaled to the slow corner
+      RM_IHPSG13_1P_256x48_c2_bm_bist    lanes[3].lane.u_coef_fetch.u_sram.wide.macro/A_DOUT[23]     13.62 fF of 64.00
+      RM_IHPSG13_1P_256x48_c2_bm_bist    lanes[1].lane.u_coef_fetch.u_sram.wide.macro/A_DOUT[29]     12.97 fF of 64.00
+      RM_IHPSG13_1P_256x48_c2_bm_bist    lanes[3].lane.u_coef_fetch.u_sram.wide.macro/A_DOUT[37]     11.45 fF of 64.00
+      RM_IHPSG13_1P_256x64_c2_bm_bist    plan_store.macros[0].high.macro/A_DOUT[2]                   19.76 fF of 64.00
+      RM_IHPSG13_1P_256x64_c2_bm_bist    plan_store.macros[0].low.macro/A_DOUT[51]                   18.82 fF of 64.00
+      RM_IHPSG13_1P_256x64_c2_bm_bist    plan_store.macros[0].high.macro/A_DOUT[0]                   17.89 fF of 64.00
+      RM_IHPSG13_2P_256x32_c2_bm_bist    lanes[3].lane.u_delay_line.u_sram.macro/B_DOUT[20]          18.88 fF of 64.00
+      RM_IHPSG13_2P_256x32_c2_bm_bist    lanes[0].lane.u_delay_line.u_sram.macro/B_DOUT[20]          17.68 fF of 64.00
+      RM_IHPSG13_2P_256x32_c2_bm_bist    lanes[1].lane.u_delay_line.u_sram.macro/B_DOUT[10]          15.56 fF of 64.00
+
+
 Views
 -----
 
@@ -228,3 +255,11 @@ matters.
 
 Not run in this release: the typical and fast models against their netlists, and the
 ``shift`` mode's models.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a fresh clone of commit dfdeece, with ``CI=true`` and an empty ``HOME``,
+passed in 501 s: sign-off of the sources and both testbench periods for both blocks, and
+both blocks' flows through placement with their constraint, floorplan, pin-order and
+early sign-off checks.

@@ -34,32 +34,32 @@ bhs_slice_133,wire_length_um,2.58201e+06
 bhs_slice_t5,bench_cycles,10340
 bhs_slice_t5,bench_latency_cycles,8
 bhs_slice_t5,bench_samples_per_cycle,1
-bhs_slice_t5,cell_area_um2,903912
+bhs_slice_t5,cell_area_um2,903635
 bhs_slice_t5,core_area_um2,3.32631e+06
 bhs_slice_t5,die_area_um2,3.40744e+06
-bhs_slice_t5,excepted_endpoints,12658
+bhs_slice_t5,excepted_endpoints,12634
 bhs_slice_t5,exceptions,7
-bhs_slice_t5,hold_slack_ns,0.080224
+bhs_slice_t5,hold_slack_ns,0.055048
 bhs_slice_t5,max_delays_ns,7.8125
 bhs_slice_t5,period_ns,7.8125
-bhs_slice_t5,power_mw,82.0025
-bhs_slice_t5,setup_slack_ns,0.106272
+bhs_slice_t5,power_mw,81.7928
+bhs_slice_t5,setup_slack_ns,0.131132
 bhs_slice_t5,synth_cells,37790
-bhs_slice_t5,timed_endpoints,40771
-bhs_slice_t5,wire_length_um,3.10579e+06
+bhs_slice_t5,timed_endpoints,40759
+bhs_slice_t5,wire_length_um,3.10523e+06
 bhs_slice_t5_133,bench_cycles,10349
 bhs_slice_t5_133,bench_latency_cycles,8
 bhs_slice_t5_133,bench_samples_per_cycle,1
-bhs_slice_t5_133,cell_area_um2,904067
+bhs_slice_t5_133,cell_area_um2,903803
 bhs_slice_t5_133,core_area_um2,3.32631e+06
 bhs_slice_t5_133,die_area_um2,3.40744e+06
-bhs_slice_t5_133,excepted_endpoints,12658
+bhs_slice_t5_133,excepted_endpoints,12634
 bhs_slice_t5_133,exceptions,7
-bhs_slice_t5_133,hold_slack_ns,0.080748
+bhs_slice_t5_133,hold_slack_ns,0.06161
 bhs_slice_t5_133,max_delays_ns,15.3315
 bhs_slice_t5_133,period_ns,7.519
-bhs_slice_t5_133,power_mw,85.1785
-bhs_slice_t5_133,setup_slack_ns,0.024206
+bhs_slice_t5_133,power_mw,84.9649
+bhs_slice_t5_133,setup_slack_ns,0.08813
 bhs_slice_t5_133,synth_cells,37790
-bhs_slice_t5_133,timed_endpoints,40771
-bhs_slice_t5_133,wire_length_um,3.10647e+06
+bhs_slice_t5_133,timed_endpoints,40759
+bhs_slice_t5_133,wire_length_um,3.10595e+06

@@ -62,7 +62,7 @@ derivative revisions.
 | latency | 11 + D cycles or fewer | 8 + D | 8 + D | 8 + D | 8 + D |
 | power on the workload run | | 76.12 mW | 79.09 mW | 81.79 mW | 84.96 mW |
 | static IR drop | 3% per rail | 0.092% | 0.096% | 0.090% | 0.094% |
-| DRC, LVS | clean, no waiver | clean | clean | clean, extra rules clean | clean |
+| DRC, LVS | clean, no waiver | clean | clean | clean, extra rules clean | clean, extra rules clean |
 | sign-off | SIGNOFF PASS with --release | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 Every figure comes from release_1_2 on commit 9b69156: sign-off's reports for slack,
