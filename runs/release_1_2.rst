@@ -1,43 +1,33 @@
 release_1_2: all four revisions from a clean checkout
 =====================================================
 
-``make signoff SIGNOFF_FLAGS=--release THREADS=8`` ran once in a fresh clone of commit
-9b69156, made beside the checkout, with no ``build/`` folder and no hand step. It built
+``make signoff SIGNOFF_FLAGS=--release THREADS=8`` ran in a fresh clone of the release
+commit, made beside the checkout, with no ``build/`` folder and no hand step. It builds
 the four-tap block's two revisions on cores 0 to 7 and the derivative's on cores 7 to 14
 side by side, each with ``make revisions``: the 128 MHz database, ``signoff run
 --release``, ``make own-checks``, ECO round 1, ``signoff run --release`` on the 133 MHz
-database and ``make own-checks-133``. It took 6,707 s (112 minutes), the derivative's
-chain being the longer, and ended with status 2.
+database and ``make own-checks-133``.
 
-Both four-tap revisions gave **SIGNOFF PASS**. Both derivative revisions passed every
-check but ``record`` (29 and 30 checks passed), which failed on one figure::
-
-    FAIL  record       17 of 18 items passed, 0 s
-            fail excepted_endpoints: 12634, recorded as 12658 (within 0.02)
-
-``runs/signoff.csv`` held the derivative's figures of its first pass (t5_full_01), and
-the closure's buffers and tree changed the count of endpoints under a timing exception
-by 24. A count must match exactly, while every other figure lay within 2%. The
-derivative's figures were then written by ``signoff run --record`` on the release's own
-databases, in the same clone (own output folders), which also ran the kit's extra DRC
-rules that a release of this size leaves out, and ``signoff run --release`` was run
-once more on the same databases against the new figures:
+The release run is the second of two. The first, on commit 9b69156, ended with status 2;
+the second, on commit 856ee0b, which holds the derivative's recorded figures in
+``runs/signoff.csv`` and no change to any source, script or constraint, ended with
+exit 0 in 5,224 s (87 minutes) and gave **SIGNOFF PASS** for all four revisions.
 
 .. list-table::
    :header-rows: 1
 
    * - configuration
-     - ``make signoff`` (release bars)
-     - ``--record``, extra DRC rules
-     - ``--release`` after ``--record``
+     - first run, 9b69156
+     - ``--record`` on its databases, extra DRC rules
+     - release run, 856ee0b
    * - ``bhs_slice``
      - SIGNOFF PASS, 30 passed
      - (kitlib_01)
-     -
+     - SIGNOFF PASS, 30 passed
    * - ``bhs_slice_133``
      - SIGNOFF PASS, 31 passed
      - (kitlib_01)
-     -
+     - SIGNOFF PASS, 31 passed
    * - ``bhs_slice_t5``
      - SIGNOFF FAIL, record alone (29 passed)
      - SIGNOFF PASS, 29 passed, 862 rules clean
@@ -46,16 +36,42 @@ once more on the same databases against the new figures:
      - SIGNOFF FAIL, record alone (30 passed)
      - SIGNOFF PASS, 30 passed, 862 rules clean
      - SIGNOFF PASS, 31 passed
+   * - ``make signoff``
+     - status 2, 6,707 s
+     -
+     - exit 0, 5,224 s
 
-A clean ``make signoff`` with the derivative's new figures in ``runs/signoff.csv`` was
-not repeated, so the release's own status stays 2.
+The last lines of the release run's log::
+
+    make signoff: bhs_slice 128 MHz sign-off 0, own checks 0; 133 MHz ECO 0, sign-off 0, own checks 0
+    make signoff: bhs_slice_t5 128 MHz sign-off 0, own checks 0; 133 MHz ECO 0, sign-off 0, own checks 0
+    make signoff: bhs_slice 0, bhs_slice_t5 0
+
+In the first run, the derivative failed ``record`` on one figure::
+
+    FAIL  record       17 of 18 items passed, 0 s
+            fail excepted_endpoints: 12634, recorded as 12658 (within 0.02)
+
+``runs/signoff.csv`` then held the derivative's figures of its first pass (t5_full_01),
+and the closure's buffers and tree changed the count of endpoints under a timing
+exception by 24. A count must match exactly, while every other figure lay within 2%.
+``signoff run --record`` on the first run's databases, in the same clone with its own
+output folders, wrote the derivative's figures and ran the kit's extra DRC rules that a
+release of this size leaves out (862 rules, no marker), and ``signoff run --release`` on
+the same databases then passed. That ``runs/signoff.csv`` is the one in commit 856ee0b,
+and in the release run ``record`` passed 18 of 18 items for every revision.
 
 Databases
 ---------
 
-The four-tap databases are byte for byte those of release 1.1 (``bhs_slice.v`` 009ca187,
-``7_final.odb`` 9e1db857, ``round_1.odb`` 1af3e4df, and every stage between). The
-derivative's, new in this release:
+The release run's four-tap files are byte for byte those of release 1.1: the ten files
+of that release's list (``bhs_slice.v`` 009ca187, ``7_final.odb`` 9e1db857,
+``round_1.odb`` 1af3e4df, and every stage between) have the same MD5 sums. All 48
+netlists, DEF files and databases of both chains are byte for byte those of the first
+run. The four GDS files differ from the first run's only in their date records (one
+BGNLIB and 436 to 442 BGNSTR records, compared record by record), and KLayout's layout
+comparison finds their geometry identical. The derivative's databases, new in this
+release:
 
 .. list-table::
    :header-rows: 1
@@ -77,10 +93,16 @@ derivative's, new in this release:
    * - ``build/t5/eco133/round_1.odb``
      - f08ddbd68ef4bb14d9fe26c12b5eea9a
 
+Sign-off's reports of the release run carry the same figures as those of the first run
+and of the derivative's ``--release`` run after ``--record``: of about 1,350 to 1,400
+entries in each revision's report, only the RTL simulation time and the names of the
+output folders differ.
+
 Stage times
 -----------
 
-Both chains ran at once on 15 cores, so each stage took longer than alone.
+Both chains ran at once on 15 cores, so each stage took longer than alone. The figures
+are those of the release run, with the first run's in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -89,20 +111,20 @@ Both chains ran at once on 15 cores, so each stage took longer than alone.
      - ``bhs_slice``
      - ``bhs_slice_t5``
    * - placement, repair, tree
-     - 89, 51, 85
-     - 250, 73, 151
+     - 72, 60, 114 (89, 51, 85)
+     - 102, 86, 173 (250, 73, 151)
    * - route
-     - 1,095
-     - 1,942
+     - 1,064 (1,095)
+     - 1,462 (1,942)
    * - ECO on the routed database, finishing
-     - 1,018, 37
-     - 1,104, 57
+     - 957, 36 (1,018, 37)
+     - 844, 42 (1,104, 57)
    * - 133 MHz round
-     - 583
-     - 1,309
+     - 464 (583)
+     - 1,076 (1,309)
    * - chain, synthesis to the last own check
-     - about 4,430 (74 minutes)
-     - 6,707 (112 minutes)
+     - 4,059 (about 4,430)
+     - 5,219 (6,707)
 
 Verdicts and figures
 --------------------
@@ -224,13 +246,17 @@ Views
 -----
 
 ``make views`` and ``make VARIANT=t5 views`` then built the views of all four revisions
-in the same clone, the derivative's under the cell name ``bhs_slice_t5``, and
-``runs/views_1_2.txt`` lists the 48 files with their sizes and MD5 sums (the four-tap
-GDS view of each revision has the MD5 of its final GDS). The four-tap
+in the release run's clone (250 s and 286 s side by side), the derivative's under the
+cell name ``bhs_slice_t5``, and ``runs/views_1_2.txt`` lists the 48 files with their
+sizes and MD5 sums (the GDS view of each revision has the MD5 of its final GDS). They
+are byte for byte the views built in the first run's clone, except the four GDS files
+and the twelve SPEF files, which differ only in their date records. The four-tap
 timing models differ from release 1.1's, since they are now written from constraints
 without the output load as well as without the driving cell (``views_compare.rst``).
 
-``make views-compare-record`` compared each slow timing model with its flat netlist,
+``make views-compare-record``, run on the first run's views, whose timing models,
+netlists and constraints are those of the release run byte for byte, compared each slow
+timing model with its flat netlist,
 SPEF and sign-off's constraints (``runs/views_compare.txt``). Every revision fails, with
 1,478 of 1,479 figures over 20 ps:
 
@@ -249,7 +275,7 @@ SPEF and sign-off's constraints (``runs/views_compare.txt``). Every revision fai
      - -0.259 ns, ``sts_ready`` setup
 
 The models' setup and hold arcs carry none of the on-chip-variation derate of the paths
-behind them, and their clock-to-output arcs lie 23 to 53 ps off the netlist's. These are
+behind them, and their clock-to-output arcs lie 23 to 55 ps off the netlist's. These are
 listed misses of the views. The flat netlist with its SPEF serves where the margin
 matters.
 

@@ -245,8 +245,8 @@ macros and the tie cells.
      - 1758856
      - 43581
    * - release_1_2, ``bhs_slice_t5``
-     - GDS, SIGNOFF PASS with --record and with --release after it (record alone failed in
-       the release run); own checks pass
+     - GDS, SIGNOFF PASS with --release; own checks pass (the first run, on 9b69156,
+       failed record alone)
      - 0.131
      - 0.000
      - 0.055
@@ -255,8 +255,8 @@ macros and the tie cells.
      - 1944823
      - 50439
    * - release_1_2, ``bhs_slice_t5_133``
-     - ECO round 1, GDS, SIGNOFF PASS with --record and with --release after it (record
-       alone failed in the release run); own checks pass
+     - ECO round 1, GDS, SIGNOFF PASS with --release; own checks pass (the first run, on
+       9b69156, failed record alone)
      - 0.088
      - 0.000
      - 0.062
@@ -282,10 +282,11 @@ survivor 93 in both builds), and for the five-tap derivative
 7.519 ns), ``t5_tree_01.rst`` (the routed trial tree), ``t5_full_01.rst`` (the first
 full pass of both revisions), ``t5_close_01.rst`` (the closure changes, the routed trial of
 the derivative's own tree and two attempts stopped short of sign-off) and
-``release_1_2.rst`` (all four revisions from a clean checkout with the release bars), and
-for the hand-off views ``views_compare.rst`` (timing models against the flat netlists). The t5_tree_01 row holds the flow's own figures on
-global-route parasitics after detailed routing. The rows of the full runs
-hold sign-off's figures of the extracted layout (slow corner setup, worst hold of any
+``release_1_2.rst`` (all four revisions from a clean checkout with the release bars, run
+on commit 9b69156 and, with the derivative's figures recorded, on commit 856ee0b), and
+for the hand-off views ``views_compare.rst`` (timing models against the flat netlists).
+The t5_tree_01 row holds the flow's own figures on global-route parasitics after
+detailed routing. The rows of the full runs hold sign-off's figures of the extracted layout (slow corner setup, worst hold of any
 corner), and their cell count is sign-off's placed cells (no fill or tap cells).
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures of kitlib_01
 for both revisions of ``bhs_slice`` and of release_1_2 for both revisions of

@@ -9,11 +9,11 @@ figures are the setup and hold requirement at each input (data delay from the po
 the capturing clock's latency plus the check's margin, the quantity that the model's
 ``setup_rising`` and ``hold_rising`` arcs hold) and the late and early clock-to-output
 time at each output. The generated summary of the four revisions is
-``runs/views_compare.txt``. The views were those built for release 1.1 and the first
-derivative pass (t5_full_01).
+``runs/views_compare.txt``. The views compared are those of release 1.2 (run
+release_1_2), whose models are written from constraints without the output load.
 
-Every compared figure of all four revisions is more than 20 ps off, so the comparison
-fails on each. The largest differences are these.
+In each of the four revisions 1,478 of the 1,479 compared figures are more than 20 ps
+off, so the comparison fails on each. The largest differences are these.
 
 .. list-table::
    :header-rows: 1
@@ -25,19 +25,24 @@ fails on each. The largest differences are these.
    * - ``bhs_slice`` 128
      - -0.270
      - ``cfg_data[24]`` setup
-     - +0.075 / +0.128
+     - -0.032 / +0.053 (``scan_out``)
    * - ``bhs_slice`` 133
      - -0.255
      - ``cfg_data[24]`` setup
-     - +0.075 / +0.128
+     - -0.032 / +0.053 (``scan_out``)
    * - ``bhs_slice_t5`` 128
-     - -0.281
-     - ``cfg_last`` setup
-     - +0.079 / +0.138
+     - -0.264
+     - ``sts_ready`` setup
+     - -0.030 / +0.055 (``scan_out``)
    * - ``bhs_slice_t5`` 133
-     - -0.281
-     - ``cfg_last`` setup
-     - +0.079 / +0.138
+     - -0.259
+     - ``sts_ready`` setup
+     - -0.030 / +0.055 (``scan_out``)
+
+The first comparison, of the views of release 1.1 and of the derivative's first pass
+(t5_full_01), whose models still counted the output load twice, gave -0.270, -0.255,
+-0.281 and -0.281 ns at the inputs and up to +0.079 ns late and +0.138 ns early at the
+outputs.
 
 Causes
 ------

@@ -30,19 +30,17 @@ rises from the `clk_sample` pin up the channel between the delay-line and coeffi
 macros. Cells without a hierarchical name take the unit of the cells they drive, and the
 clock and scan-enable buffers are grey.
 
-This is release 1.2, commit 9b69156. It holds the four-tap block `bhs_slice` at 128 MHz and
+This is release 1.2, commit 856ee0b. It holds the four-tap block `bhs_slice` at 128 MHz and
 its 133 MHz revision `bhs_slice_133`, unchanged from release 1.1, and the five-tap
 derivative `bhs_slice_t5` with its 133 MHz revision `bhs_slice_t5_133`. One
 `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of that commit, with an empty
-`build/`, built all four revisions side by side and ran sign-off and the project's own
-checks on each (`runs/release_1_2.rst`). Both four-tap revisions gave SIGNOFF PASS, and
-their databases are byte for byte those of release 1.1. Both derivative revisions passed
-every check but `record`, which compared their figures with those of the derivative's
-first pass: the closure changed the count of excepted endpoints (12,634 against 12,658),
-and that count must match exactly, so `make signoff` ended with status 2. On the same
-databases, `signoff run --record` then wrote the derivative's figures (SIGNOFF PASS, the
-kit's extra DRC rules included), and `signoff run --release` gave SIGNOFF PASS for both
-derivative revisions.
+`build/`, built all four revisions side by side, ran sign-off and the project's own
+checks on each, and ended with exit 0 in 87 minutes (`runs/release_1_2.rst`). All four
+revisions gave SIGNOFF PASS. The four-tap databases are byte for byte those of release
+1.1. Every database of the run is byte for byte that of a first release run on commit
+9b69156, in which the derivative failed sign-off's `record` check alone, because
+`runs/signoff.csv` still held the figures of its first pass; commit 856ee0b recorded
+the closed derivative's figures and changed nothing else.
 
 ## Targets and results
 
@@ -65,13 +63,13 @@ derivative revisions.
 | DRC, LVS | clean, no waiver | clean | clean | clean, extra rules clean | clean, extra rules clean |
 | sign-off | SIGNOFF PASS with --release | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
-Every figure comes from release_1_2 on commit 9b69156: sign-off's reports for slack,
+Every figure comes from run release_1_2 on commit 856ee0b: sign-off's reports for slack,
 outline, cells, throughput, latency, power, drop, DRC and LVS, and the project's own
 checks for clock insertion and skew, SRAM output capacitance, utilization and the
-instance count. The derivative's sign-off verdicts are those of the `--record` and
-`--release` runs on the release's databases. The four-tap figures equal those of release
-1.1, whose databases the release rebuilt bit for bit, and `runs/signoff.csv` holds them
-from run kitlib_01 and the derivative's from release_1_2. This is a single flat level,
+instance count. The four-tap figures equal those of release 1.1, whose databases the
+release rebuilt bit for bit, and `runs/signoff.csv` holds them from run kitlib_01 and the
+derivative's from the first release run's databases, which the release run rebuilt bit
+for bit. This is a single flat level,
 so flat timing is sign-off's own timing. DRC does not check density, which is left to the
 chip.
 
@@ -89,9 +87,6 @@ kept in `doc/pin_order.csv` and `doc/pin_order_t5.csv`.
 
 Open:
 
-- Release 1.2's `make signoff` ended with status 2, on the derivative's `record` check
-  alone (see above). A clean run with the derivative's recorded figures in place was not
-  repeated.
 - `bhs_slice` and `bhs_slice_133`: the skew margin is thin (0.576 ns and 0.583 ns
   against 0.6 ns), and so is the fast-corner hold margin at the configuration stream's
   input registers (+0.018 ns and +0.026 ns).
@@ -99,10 +94,13 @@ Open:
   inverted, and 95, a dwell-unit register without reset), argued in
   `runs/mutants_03.rst` to have no effect at the ports; gate-level mutants were not run.
 - The timing models differ from the flat netlists by more than 20 ps at every timed
-  port, up to 0.28 ns at the configuration inputs (`runs/views_compare.rst`): the models
-  carry no on-chip-variation derate in their check arcs, and their clock-to-output arcs
-  are 24 to 53 ps off. The models serve with that margin added, or the netlist and SPEF
-  serve in their place.
+  port but one, up to 0.27 ns at the configuration and status inputs
+  (`runs/views_compare.rst`): the models carry no on-chip-variation derate in their check
+  arcs, and their clock-to-output arcs are 23 to 55 ps off. The models serve with that
+  margin added, or the netlist and SPEF serve in their place.
+- `bhs_slice_t5` and `bhs_slice_t5_133`: the worst capacitance at a cell output is
+  295.6 fF and 298.0 fF against 300 fF, a thin margin on the extracted wires.
+- Density is not checked by DRC at block level and is left to the chip.
 
 ## Five-tap derivative
 
