@@ -285,7 +285,8 @@ Not run in this release: the typical and fast models against their netlists, and
 Continuous integration
 ----------------------
 
-``.ci/run`` on a fresh clone of commit dfdeece, with ``CI=true`` and an empty ``HOME``,
-passed in 501 s: sign-off of the sources and both testbench periods for both blocks, and
+``.ci/run`` on a fresh clone of commit cca530d, which holds this record but for this
+paragraph, with ``CI=true`` and an empty ``HOME``, passed in 389 s (on commit dfdeece,
+501 s): sign-off of the sources and both testbench periods for both blocks, and
 both blocks' flows through placement with their constraint, floorplan, pin-order and
 early sign-off checks.
