@@ -297,10 +297,10 @@ the repository.
      - the layout, without fill
    * - ``bhs_slice.lef``
      - abstract with pins, obstructions and the TopMetal1 supply straps
-   * - ``bhs_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, each written
-       in a session of its own from constraints without a driving cell or output
-       load, on the library that sign-off reads
+   * - ``bhs_slice_CORNER_MODE_late.lib``, ``bhs_slice_CORNER_MODE_early.lib``
+     - timing models for the late and the early analysis, for each corner (``slow``
+       at 1.08 V 125 C, ``typical`` at 1.20 V 25 C, ``fast`` at 1.32 V -40 C) and mode
+       (``func``, ``shift``), twelve in all
    * - ``bhs_slice_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - extracted parasitics, capacitance scaled 1.12, 1.0 and 0.88 as sign-off
        scales it
@@ -311,6 +311,49 @@ the repository.
 
 The written constraints name the port budgets' reference register inside the
 block, so they serve with the netlist and SPEF, and not with the timing models.
+
+Timing models
+-------------
+
+The models give the flat netlist's timing at every port within 20 ps, at every corner
+and in both modes, across their tables (``make views-compare``, run release_1_3). They
+are read in pairs, one pair for each corner and mode:
+
+.. code-block:: tcl
+
+   read_liberty -corner slow -max bhs_slice_slow_func_late.lib
+   read_liberty -corner slow -min bhs_slice_slow_func_early.lib
+   set_timing_derate -early -cell_delay 1.0 [get_cells slice0]
+   set_timing_derate -late -cell_delay 1.0 [get_cells slice0]
+
+The late model serves setup and the latest clock-to-output time, the early model hold
+and the earliest clock-to-output time. Both hold the same setup and hold arcs. The
+block's own 5% on-chip variation is inside every arc, so the chip's cell-delay derate
+must not be applied to the block's instance again. Its net derates apply to the chip's
+wires as usual.
+
+The arcs count from the block's clock ports, so the chip's clock arrival at
+``clk_sample`` and ``clk_ref`` is the reference of every check and clock-to-output time.
+The clock pins' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs give the
+insertion delay for balancing.
+
+The reset inputs have setup and recovery arcs against both clocks that hold the delay
+and margin inside the block. The chip applies the block's own bound to them, one sample
+period with the clock latency ignored and no hold check:
+
+.. code-block:: tcl
+
+   set_max_delay 7.8125 -ignore_clock_latency -from [get_pins {slice0/rst_sample_n slice0/rst_ref_n}]
+   set_false_path -hold -from [get_pins {slice0/rst_sample_n slice0/rst_ref_n}]
+
+with 7.519 ns for the 133 MHz revision. The ``clk_ref`` to ``clk_sample`` bound of the
+constraints applies in the same way to ``tref_time`` and ``tref_epoch`` where they reach
+``clk_sample``.
+
+The models leave out the block's internal paths, the clock reconvergence between the
+chip's tree and the block's, the clock uncertainty, which the chip sets, signal
+integrity and power. Where these matter, the netlist and SPEF serve in the models'
+place.
 
 
 Left to the chip

@@ -155,11 +155,17 @@ Views
 
 ``make VARIANT=t5 views`` writes both revisions' views under ``build/t5/views/128`` and
 ``build/t5/views/133``, every one under the cell name ``bhs_slice_t5``: the GDS, an
-abstract LEF with pins, obstructions and the TopMetal1 straps, Liberty timing models and
-SPEF at the slow, typical and fast corners, the netlist with and without supply pins,
-and the SDC of the ``func`` and ``shift`` modes. ``runs/views_1_2.txt`` lists every
-file with its size and MD5 sum. The timing models were compared with the flat netlists
-(``make VARIANT=t5 views-compare``, ``runs/views_compare.rst``): they leave out the
-on-chip-variation derate of the paths behind their setup and hold arcs, by up to
-0.264 ns at the inputs, so a chip that times the block by its models must add that margin,
-or time it flat with the netlist and SPEF.
+abstract LEF with pins, obstructions and the TopMetal1 straps, a late and an early
+Liberty timing model for each corner and mode (``bhs_slice_t5_slow_func_late.lib`` and
+so on), SPEF at the slow, typical and fast corners, the netlist with and without supply
+pins, and the SDC of the ``func`` and ``shift`` modes. ``runs/views_1_3.txt`` lists every
+file with its size and MD5 sum.
+
+The models are built, read and bounded as those of the four-tap block
+(``doc/integration.rst``, section Timing models, with the instance's cell name
+``bhs_slice_t5``). The late model is read with ``read_liberty -max`` and the early one
+with ``-min`` for each corner, the chip's cell-delay derate of the block's instance is set
+to 1.0, since the arcs hold the block's own variation, and the chip applies the reset
+bound of one sample period at ``rst_sample_n`` and ``rst_ref_n``. They were compared with
+the flat netlists at every corner, in both modes and across their tables (``make
+VARIANT=t5 views-compare``, ``runs/views_compare.rst``).

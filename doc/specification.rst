@@ -1223,6 +1223,110 @@ checks.
      -
      - 0.071% (36 of 50,439)
 
+Hand-off views
+==============
+
+``make views`` writes the views of each revision from its signed-off database into
+``build/views/128`` and ``build/views/133`` (``build/t5/views`` for the derivative):
+the GDS, an abstract LEF, the netlist with and without supply pins, SPEF at three
+corners, the SDC of each mode as the timer writes it, and the timing models. Every file
+carries the revision's cell name. The parasitics are extracted once with the kit's
+rules and scaled by 1.12, 1.0 and 0.88 for the slow, typical and fast corners, as
+sign-off scales them.
+
+Timing models
+-------------
+
+Each revision has a late and an early Liberty model for each corner and mode, twelve in
+all (``bhs_slice_slow_func_late.lib``, ``bhs_slice_slow_func_early.lib`` and so on, with
+``typical`` and ``fast``, and ``shift`` for the 25 MHz scan mode). A model is written by
+``scripts/views_model.tcl`` in a session of its own, with one corner loaded. The session
+reads the database, that corner's SPEF and the kit's cell and SRAM Liberty, and sign-off's
+constraints of the mode without the ports' drivers and loads, with sign-off's derates
+(0.95 early and 1.05 late on cells and nets) and propagated clocks. The script measures
+every arc on the flat netlist at every point of its table, one timing update a point,
+and writes the tables itself. OpenSTA's ``write_timing_model`` is not used, because it
+sets the derates aside while it measures and gives each output a single clock-to-output
+arc.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Arc
+     - Timing type
+     - Value at each table point
+   * - setup at an input
+     - ``setup_rising``
+     - the worst, over every register and SRAM pin that the port reaches, of the late
+       data delay from the port less the early latency of the capturing clock plus the
+       setup time
+   * - hold at an input
+     - ``hold_rising``
+     - the worst of the late capture latency less the early data delay plus the hold
+       time
+   * - reset inputs
+     - ``setup_rising`` and ``recovery_rising`` against ``clk_sample`` and ``clk_ref``
+     - the late delay from the port plus the setup or recovery time, without the clock
+       latency, as the bound of one sample period in the constraints takes it
+   * - clock to output
+     - ``rising_edge``
+     - from the clock edge at the clock port to the port, with the latest (late model)
+       or earliest (early model) clock latency, clock-to-Q and data path
+   * - output transition
+     - with the clock to output
+     - the port's slew on the same path
+   * - clock pins
+     - ``min_clock_tree_path``, ``max_clock_tree_path``
+     - the earliest early and the latest late latency of any register
+
+Check tables are indexed by the clock's transition at its port (0.0186, 0.174 and
+0.3294 ns) and the data transition at the input (0.0186 to 1.263 ns in six steps). Delay
+tables are indexed by the clock's transition and the load at the output (0.001 to
+0.3 pF, the kit's seven load steps). An input's capacitance is its net's wire and pin
+capacitance at that corner. An output's ``max_capacitance`` is 0.3 pF less its own net.
+Each input is measured by a path search at the first table point. A port with a single
+check then follows its own slack through the other points of the table, and at the other
+clock transitions also the shift of its input's arrival, which is the same for every port
+on that clock. A port that reaches more than one check or a path delay bound is searched
+at every point.
+
+The late and early models hold the same arcs and differ only in the clock-to-output and
+output transition tables, so the timer pairs them. A chip reads them for each corner with
+``read_liberty -corner CORNER -max`` on the late model and ``-min`` on the early one. The
+arcs already hold the block's own 5% variation, so the chip sets the cell-delay derate of
+the block's instance to 1.0 (``set_timing_derate -early -cell_delay 1.0`` and ``-late``,
+naming the instance). The chip also applies the block's reset bound and the
+``clk_ref`` to ``clk_sample`` bound at the ports, as in the block's constraints, since the
+reset arcs hold only the delay and margin inside the block.
+
+The models leave out the block's internal paths, the clock reconvergence between the
+chip's clock tree and the block's, the clock uncertainty (the chip applies its own), and
+power. A bound that ends where case analysis stops the path has no capture clock and no
+arc (in ``func`` mode, each reset at the bypass multiplexer).
+
+Comparison and read-back
+------------------------
+
+``make views-compare`` times each revision's late and early models, read with ``-max``
+and ``-min``, in a wrapper with the block's ports, beside the flat netlist with its SPEF
+and the kit's Liberty, at every corner and in both modes. Both sides read sign-off's
+constraints of the mode at the revision's period, and the model's instance has its
+cell-delay derates at 1.0. Each port is compared, rise and fall apart, at three points
+of the index ranges (0.0186 ns and 0.001 pF, 0.45 ns and 0.085 pF, 1.263 ns and 0.3 pF)
+and at the constraints' drivers and loads. A figure is the setup or hold requirement at
+an input or the late or early clock-to-output time at an output, and a difference over
+20 ps fails, as does a port, check, clock or line that cannot be compared.
+``make views-compare-selftest`` runs it on six bad inputs.
+
+``make views-readback`` reads each view back against what it came from: the LEF pins
+(name, direction, use, layer, shape and edge) against the final DEF and the pin order
+table, the Liberty pins and buses of all twelve models against the netlist ports, every
+SPEF net against the netlist nets and each corner's capacitance scale, and each mode's
+SDC against sign-off's constraints, both evaluated with the timing commands recorded.
+``make views-readback-selftest`` plants one fault in each part.
+
+
 Verification
 ============
 

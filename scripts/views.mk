@@ -4,6 +4,8 @@ VIEW_REVISIONS := 128 133
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 VIEW_SECONDS ?= 1800
+# the model and comparison sessions run side by side, each on a share of the build's threads
+VIEW_THREADS ?= 2
 # the views' scripts source flow/settings.tcl, so a variant runs them through its overlay
 view_openroad = timeout $(VIEW_SECONDS) env $(call run_script,$(1))
 
@@ -16,14 +18,26 @@ view_database_133 := $(abspath $(BUILD)/eco133/final.odb)
 view_gds_133 := $(abspath $(BUILD)/eco133/final.gds)
 view_period_133 := 7.519
 
+# pin order of the floorplan; a variant keeps its own table, with the released block's pins,
+# edges and order
+PIN_ORDER_DB ?= $(PNR)/1_floorplan.odb
+PIN_ORDER_TABLE ?= doc/pin_order$(if $(VARIANT),_$(VARIANT)).csv
+PIN_ORDER_BASE ?= $(if $(VARIANT),doc/pin_order.csv)
+
+view_def_128 := $(abspath $(PNR)/7_final.def)
+view_def_133 := $(abspath $(BUILD)/eco133/round_$(ECO_LAST).def)
+
 # the kit's extraction rules are nominal, so the corners scale the capacitance as sign-off does
 view_scale_slow := 1.12
 view_scale_typical := 1.0
 view_scale_fast := 0.88
 
-# the views carry the cell name of the build's top
-view_files = $(TOP).gds $(TOP).lef $(TOP).v $(TOP).pg.v \
-	$(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
+# the views carry the cell name of the build's top; a late and an early timing model for each
+# corner and mode
+VIEW_SIDES := late early
+view_models = $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(foreach side,$(VIEW_SIDES),$(TOP)_$(corner)_$(mode)_$(side).lib)))
+view_files = $(TOP).gds $(TOP).lef $(TOP).v $(TOP).pg.v $(view_models) \
+	$(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),$(TOP).$(mode).sdc)
 
 .PHONY: views views-manifest $(addprefix views-,$(VIEW_REVISIONS)) pin-order check-pin-order \
@@ -42,6 +56,20 @@ views-manifest:
 		echo "$$revision/$$file $$(stat -c %s $(VIEWS)/$$revision/$$file) $$(md5sum < $(VIEWS)/$$revision/$$file | cut -d ' ' -f 1)"; \
 	done; done; } > $(VIEWS)/manifest.txt
 	@cat $(VIEWS)/manifest.txt
+
+# CORNER MODE: the late and early models of one corner and mode, written in one session
+define view_model_rule
+$(VIEWS)/$(1)/$(TOP)_$(2)_$(3)_late.lib $(VIEWS)/$(1)/$(TOP)_$(2)_$(3)_early.lib &: \
+		$(VIEWS)/$(1)/$(TOP)_$(2).spef $(view_database_$(1)) \
+		$(VIEWS)/$(1)/model_sdc/bhs_slice.$(3).sdc $(VIEWS)/$(1)/model_sdc/bhs_slice.ports.sdc \
+		scripts/views_model.tcl scripts/views_common.tcl
+	@mkdir -p $(VIEWS)/$(1)/logs
+	VIEWS_DB=$(view_database_$(1)) VIEWS_PARASITICS="$(2) $(VIEWS)/$(1)/$(TOP)_$(2).spef" \
+	VIEWS_SDC=$(VIEWS)/$(1)/model_sdc/bhs_slice.$(3).sdc VIEWS_MODE=$(3) VIEWS_CELL=$(TOP) \
+	VIEWS_LIB_LATE=$(VIEWS)/$(1)/$(TOP)_$(2)_$(3)_late.lib VIEWS_LIB_EARLY=$(VIEWS)/$(1)/$(TOP)_$(2)_$(3)_early.lib \
+	SAMPLE_PERIOD=$(view_period_$(1)) THREADS=$(VIEW_THREADS) $(call view_openroad,scripts/views_model.tcl) \
+		> $(VIEWS)/$(1)/logs/model_$(2)_$(3).log 2>&1 || { tail -5 $(VIEWS)/$(1)/logs/model_$(2)_$(3).log; exit 1; }
+endef
 
 define view_rules
 views-$(1): $(addprefix $(VIEWS)/$(1)/,$(view_files))
@@ -87,16 +115,6 @@ $(foreach name,func shift ports,$(VIEWS)/$(1)/model_sdc/bhs_slice.$(name).sdc): 
 	grep -v '^[[:space:]]*\(set_driving_cell\|set_load\)' $$< > $$@
 	@if grep -q 'set_driving_cell\|set_load' $$@; then echo "views: FAIL $$@ still sets a driving cell or a load" >&2; exit 1; fi
 
-# timing models, one session for each corner
-$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(TOP)_$(corner).lib): \
-		$(VIEWS)/$(1)/$(TOP)_%.lib: $(VIEWS)/$(1)/$(TOP)_%.spef $(view_database_$(1)) \
-		$(VIEWS)/$(1)/model_sdc/bhs_slice.func.sdc $(VIEWS)/$(1)/model_sdc/bhs_slice.ports.sdc \
-		scripts/views_model.tcl scripts/views_common.tcl
-	@mkdir -p $(VIEWS)/$(1)/logs
-	VIEWS_DB=$(view_database_$(1)) VIEWS_PARASITICS="$$* $$<" VIEWS_SDC=$(VIEWS)/$(1)/model_sdc/bhs_slice.func.sdc \
-	VIEWS_CELL=$(TOP) VIEWS_LIB=$$@ SAMPLE_PERIOD=$(view_period_$(1)) $(call view_openroad,scripts/views_model.tcl) \
-		> $(VIEWS)/$(1)/logs/model_$$*.log 2>&1 || { tail -5 $(VIEWS)/$(1)/logs/model_$$*.log; exit 1; }
-
 # constraints of each mode as the tool writes them, driving cells included
 $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(1)/$(TOP).$(mode).sdc): \
 		$(VIEWS)/$(1)/$(TOP).%.sdc: constraints/bhs_slice.%.sdc constraints/bhs_slice.ports.sdc \
@@ -111,60 +129,113 @@ endef
 
 $(foreach revision,$(VIEW_REVISIONS),$(eval $(call view_rules,$(revision))))
 
-# each revision's slow model in a wrapper against its flat netlist and SPEF, with sign-off's
-# constraints at the revision's period; it reads the views as they are and never builds them
+# timing models, one session for each corner and mode
+$(foreach revision,$(VIEW_REVISIONS),$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),\
+	$(eval $(call view_model_rule,$(revision),$(corner),$(mode))))))
+
+# each revision's late and early models in a wrapper against its flat netlist and SPEF, with
+# sign-off's constraints at the revision's period, at every corner and in both modes; it reads
+# the views as they are and never builds them
 VIEWS_COMPARE_LIMIT ?= 0.020
 # the func constraints hold scan_en and scan_mode at 0, so no timed path starts at them
 VIEWS_COMPARE_UNTIMED ?= scan_en scan_mode
+view_compare_cases := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(corner)_$(mode)))
 
 views-compare: $(addprefix views-compare-,$(VIEW_REVISIONS))
 
-define view_compare_rules
-views-compare-$(1):
-	@rm -rf $(VIEWS)/$(1)/compare && mkdir -p $(VIEWS)/$(1)/compare
-	@start=$$$$(date +%s); failed=0; pids=""; \
+# REVISION CORNER MODE: both sides of one comparison side by side, then the report
+define view_compare_case
+.PHONY: views-compare-$(1)-$(2)_$(3)
+views-compare-$(1)-$(2)_$(3):
+	@rm -rf $(VIEWS)/$(1)/compare/$(2)_$(3) && mkdir -p $(VIEWS)/$(1)/compare/$(2)_$(3)
+	@start=$$$$(date +%s); failed=0; pids=""; folder=$(VIEWS)/$(1)/compare/$(2)_$(3); \
 	for side in netlist model; do \
 		VIEWS_COMPARE_SIDE=$$$$side VIEWS_DIR=$(VIEWS)/$(1) VIEWS_CELL=$(TOP) \
-		VIEWS_COMPARE_LIB=$(VIEWS)/$(1)/$(TOP)_slow.lib \
-		VIEWS_COMPARE_TABLE=$(VIEWS)/$(1)/compare/$$$$side.txt SAMPLE_PERIOD=$(view_period_$(1)) \
-		$(call view_openroad,scripts/views_compare.tcl) > $(VIEWS)/$(1)/compare/$$$$side.log 2>&1 & pids="$$$$pids $$$$!"; \
+		VIEWS_COMPARE_CORNER=$(2) VIEWS_COMPARE_MODE=$(3) \
+		VIEWS_COMPARE_LATE=$(VIEWS)/$(1)/$(TOP)_$(2)_$(3)_late.lib VIEWS_COMPARE_EARLY=$(VIEWS)/$(1)/$(TOP)_$(2)_$(3)_early.lib \
+		VIEWS_COMPARE_TABLE=$$$$folder/$$$$side.txt SAMPLE_PERIOD=$(view_period_$(1)) THREADS=$(VIEW_THREADS) \
+		$(call view_openroad,scripts/views_compare.tcl) > $$$$folder/$$$$side.log 2>&1 & pids="$$$$pids $$$$!"; \
 	done; \
 	for pid in $$$$pids; do wait $$$$pid || failed=1; done; \
 	for side in netlist model; do \
-		if ! grep -q "^views: wrote $(VIEWS)/$(1)/compare/$$$$side.txt" $(VIEWS)/$(1)/compare/$$$$side.log; then \
-			tail -5 $(VIEWS)/$(1)/compare/$$$$side.log >&2; \
-			echo "views-compare: FAIL the $$$$side session of revision $(1) stopped, log in $(VIEWS)/$(1)/compare/$$$$side.log" >&2; failed=1; \
+		if ! grep -q "^views: wrote $$$$folder/$$$$side.txt" $$$$folder/$$$$side.log; then \
+			tail -5 $$$$folder/$$$$side.log >&2; \
+			echo "views-compare: FAIL the $$$$side session of revision $(1), $(2) $(3), stopped, log in $$$$folder/$$$$side.log" >&2; failed=1; \
 		fi; \
 	done; \
 	if [ $$$$failed -ne 0 ]; then exit 1; fi; \
-	VIEWS_COMPARE_NETLIST=$(VIEWS)/$(1)/compare/netlist.txt VIEWS_COMPARE_MODEL=$(VIEWS)/$(1)/compare/model.txt \
-	VIEWS_COMPARE_REPORT=$(VIEWS)/$(1)/compare/report.txt VIEWS_COMPARE_SUMMARY=$(VIEWS)/$(1)/compare/summary.txt \
-	VIEWS_COMPARE_REVISION="$(TOP) $(1) ($(view_period_$(1)) ns)" VIEWS_COMPARE_LIMIT=$(VIEWS_COMPARE_LIMIT) \
-	VIEWS_COMPARE_UNTIMED="$(VIEWS_COMPARE_UNTIMED)" tclsh scripts/views_compare_report.tcl > $(VIEWS)/$(1)/compare/report.log; \
+	VIEWS_COMPARE_NETLIST=$$$$folder/netlist.txt VIEWS_COMPARE_MODEL=$$$$folder/model.txt \
+	VIEWS_COMPARE_REPORT=$$$$folder/report.txt VIEWS_COMPARE_SUMMARY=$$$$folder/summary.txt \
+	VIEWS_COMPARE_REVISION="$(TOP) $(1) ($(view_period_$(1)) ns), $(2) corner, $(3) mode" VIEWS_COMPARE_LIMIT=$(VIEWS_COMPARE_LIMIT) \
+	VIEWS_COMPARE_UNTIMED="$(VIEWS_COMPARE_UNTIMED)" VIEWS_COMPARE_UNTIMED_LISTED=$(if $(filter func,$(3)),1,0) \
+	tclsh scripts/views_compare_report.tcl > $$$$folder/report.log; \
 	status=$$$$?; \
-	echo "views-compare: revision $(1) took $$$$(( $$$$(date +%s) - start )) s" >> $(VIEWS)/$(1)/compare/summary.txt; \
-	grep -v ' differs by ' $(VIEWS)/$(1)/compare/report.log | tail -20; \
-	echo "views-compare: $$$$(grep -c ' differs by ' $(VIEWS)/$(1)/compare/report.log) figures over $(VIEWS_COMPARE_LIMIT) ns, summary in $(VIEWS)/$(1)/compare/summary.txt"; \
+	echo "views-compare: revision $(1), $(2) $(3), took $$$$(( $$$$(date +%s) - start )) s" >> $$$$folder/summary.txt; \
+	grep -v ' differs by ' $$$$folder/report.log | tail -5; \
+	echo "views-compare: $(1) $(2) $(3): $$$$(grep -c ' differs by ' $$$$folder/report.log) figures over $(VIEWS_COMPARE_LIMIT) ns"; \
+	exit $$$$status
+endef
+
+$(foreach revision,$(VIEW_REVISIONS),$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),\
+	$(eval $(call view_compare_case,$(revision),$(corner),$(mode))))))
+
+# each revision's cases, and one summary of them; a case that stopped is named in it
+define view_compare_rules
+views-compare-$(1):
+	@$$(MAKE) --no-print-directory -k $(addprefix views-compare-$(1)-,$(view_compare_cases)); status=$$$$?; \
+	for case in $(view_compare_cases); do \
+		echo; echo; \
+		if [ -s $(VIEWS)/$(1)/compare/$$$$case/summary.txt ]; then cat $(VIEWS)/$(1)/compare/$$$$case/summary.txt; \
+		else echo "$(VIEWS)/$(1)/compare/$$$$case: no summary, the comparison stopped"; status=1; fi; \
+	done > $(VIEWS)/$(1)/compare/summary.txt; \
+	echo "views-compare: revision $(1) $$$$( [ $$$$status -eq 0 ] && echo PASS || echo FAIL ), summary in $(VIEWS)/$(1)/compare/summary.txt"; \
 	exit $$$$status
 endef
 
 $(foreach revision,$(VIEW_REVISIONS),$(eval $(call view_compare_rules,$(revision))))
 
-# a model with one arc moved by 50 ps, a model without one pin and a view folder without
-# its SPEF, each of which the comparison must reject
+# a model with one output's late arcs 50 ps later, models without one pin, a table line of an
+# unknown form, a view folder without its SPEF, a model whose early arcs at one output are its
+# late ones and models written without the block's variation, each of which the comparison
+# must reject
 views-compare-selftest:
-	VIEWS_DIR=$(VIEWS)/128 SAMPLE_PERIOD=$(view_period_128) TOP=$(TOP) VARIANT=$(VARIANT) VARIANT_PATCHED=$(PATCHED_DIR) \
-		VIEWS_COMPARE_UNTIMED="$(VIEWS_COMPARE_UNTIMED)" VIEWS_COMPARE_LIMIT=$(VIEWS_COMPARE_LIMIT) \
-		OPENROAD="timeout $(VIEW_SECONDS) $(OPENROAD)" scripts/views_compare_selftest.sh
+	VIEWS_DIR=$(VIEWS)/128 VIEWS_DB=$(view_database_128) SAMPLE_PERIOD=$(view_period_128) TOP=$(TOP) VARIANT=$(VARIANT) \
+		VARIANT_PATCHED=$(PATCHED_DIR) VIEWS_COMPARE_UNTIMED="$(VIEWS_COMPARE_UNTIMED)" VIEWS_COMPARE_LIMIT=$(VIEWS_COMPARE_LIMIT) \
+		PYTHON=$(PYTHON) THREADS=$(VIEW_THREADS) OPENROAD="timeout $(VIEW_SECONDS) $(OPENROAD)" scripts/views_compare_selftest.sh
 
-# the record of both blocks' revisions, kept in runs/
+# every view read back against the database and constraints that it came from
+VIEWS_READBACK = $(PYTHON) scripts/views_readback.py --top $(TOP) --netlist $(VIEWS)/$(1)/$(TOP).v \
+	--lef $(VIEWS)/$(1)/$(TOP).lef --def $(view_def_$(1)) --pin-order $(PIN_ORDER_TABLE) \
+	--liberty $(addprefix $(VIEWS)/$(1)/,$(view_models)) \
+	$(foreach corner,$(VIEW_CORNERS),--spef $(corner) $(VIEWS)/$(1)/$(TOP)_$(corner).spef --scale $(corner) $(view_scale_$(corner))) \
+	$(foreach mode,$(VIEW_MODES),--sdc $(mode) $(VIEWS)/$(1)/$(TOP).$(mode).sdc constraints/bhs_slice.$(mode).sdc) \
+	--period $(view_period_$(1))
+.PHONY: views-readback views-readback-selftest $(addprefix views-readback-,$(VIEW_REVISIONS))
+
+views-readback: $(addprefix views-readback-,$(VIEW_REVISIONS))
+
+$(foreach revision,$(VIEW_REVISIONS),$(eval views-readback-$(revision): ; \
+	@$(call VIEWS_READBACK,$(revision)) > $(VIEWS)/$(revision)/readback.txt 2>&1; status=$$$$?; \
+	tail -n 3 $(VIEWS)/$(revision)/readback.txt; exit $$$$status))
+
+# a fault planted in each part, on the first revision's views
+views-readback-selftest:
+	$(call VIEWS_READBACK,128) --selftest
+
+# the record of both blocks' revisions, kept in runs/; the two blocks run side by side, each
+# with its own cores and four cases at a time
+VIEW_JOBS ?= 4
 VIEWS_COMPARE_RECORD := runs/views_compare.txt
 views-compare-record:
-	@$(MAKE) -k --no-print-directory views-compare; base=$$?; \
-	$(MAKE) -k --no-print-directory VARIANT=t5 views-compare; derivative=$$?; \
+	@mkdir -p build/views build/t5/views
+	@$(MAKE) -k -j$(VIEW_JOBS) --no-print-directory views-compare > build/views/compare.log 2>&1 & base_job=$$!; \
+	$(MAKE) -k -j$(VIEW_JOBS) --no-print-directory VARIANT=t5 CPUS=$(DERIVATIVE_CPUS) views-compare \
+		> build/t5/views/compare.log 2>&1; derivative=$$?; \
+	wait $$base_job; base=$$?; \
 	{ echo "Generated by make views-compare-record, which runs make views-compare and make VARIANT=t5 views-compare"; \
-	  echo "and collects the summary of each revision. A model figure is compared with the flat netlist's at each port,"; \
-	  echo "and a difference over $(VIEWS_COMPARE_LIMIT) ns fails."; \
+	  echo "and collects the summary of each revision, corner and mode. The late and early models are timed in a wrapper"; \
+	  echo "beside the flat netlist and SPEF at each port, rise and fall apart, at three points of the index ranges and at"; \
+	  echo "the constraints' drivers and loads; a difference over $(VIEWS_COMPARE_LIMIT) ns fails."; \
 	  for folder in build/views/128 build/views/133 build/t5/views/128 build/t5/views/133; do \
 		echo; echo; \
 		if [ -s $$folder/compare/summary.txt ]; then cat $$folder/compare/summary.txt; \
@@ -177,10 +248,6 @@ $(foreach revision,$(VIEW_REVISIONS),$(view_database_$(revision)) $(view_gds_$(r
 	@echo "views: FAIL $@ is missing, and the views never build a database or GDS of their own" >&2; exit 1
 
 # pin order of the floorplan
-# a variant keeps its own table, with the released block's pins, edges and order
-PIN_ORDER_DB ?= $(PNR)/1_floorplan.odb
-PIN_ORDER_TABLE ?= doc/pin_order$(if $(VARIANT),_$(VARIANT)).csv
-PIN_ORDER_BASE ?= $(if $(VARIANT),doc/pin_order.csv)
 PIN_ORDER_CHECK := $(BUILD)/pin_order
 
 pin-order:

@@ -6,15 +6,21 @@ views=${VIEWS_DIR:?}
 top=${TOP:-bhs_slice}
 variant=${VARIANT:-}
 period=${SAMPLE_PERIOD:?}
+database=${VIEWS_DB:?}
 limit=${VIEWS_COMPARE_LIMIT:-0.020}
 untimed=${VIEWS_COMPARE_UNTIMED:-scan_en scan_mode}
 openroad=${OPENROAD:-openroad -no_init -no_splash -exit}
+python=${PYTHON:-python3}
+corner=slow
+mode=func
 work=$views/compare_selftest
 shifted_port=cfg_ready
 missing_port=tref_epoch
+late=$views/${top}_${corner}_${mode}_late.lib
+early=$views/${top}_${corner}_${mode}_early.lib
 start=$(date +%s)
 
-for file in "$views/$top.v" "$views/$top.lef" "$views/${top}_slow.lib" "$views/${top}_slow.spef"; do
+for file in "$views/$top.v" "$views/$top.lef" "$late" "$early" "$views/${top}_$corner.spef" "$database"; do
   if [ ! -s "$file" ]; then
     echo "views-compare selftest: $file is missing" >&2
     exit 1
@@ -23,16 +29,20 @@ done
 rm -rf "$work"
 mkdir -p "$work"
 
-# SIDE NAME LIB FOLDER: one timing session of the comparison
-run_side() {
-  local command
+# SCRIPT: the command that runs one of the views' scripts
+command_for() {
   if [ -n "$variant" ]; then
-    command="env VARIANT=$variant TOP=$top VARIANT_PATCHED=${VARIANT_PATCHED:?} VARIANT_STAGE=scripts/views_compare.tcl $openroad flow/variant.tcl"
+    echo "env VARIANT=$variant TOP=$top VARIANT_PATCHED=${VARIANT_PATCHED:?} VARIANT_STAGE=$1 $openroad flow/variant.tcl"
   else
-    command="$openroad scripts/views_compare.tcl"
+    echo "$openroad $1"
   fi
-  VIEWS_COMPARE_SIDE=$1 VIEWS_DIR=$4 VIEWS_CELL=$top VIEWS_COMPARE_LIB=$3 VIEWS_COMPARE_TABLE=$work/$2.txt \
-    SAMPLE_PERIOD=$period $command > "$work/$2.log" 2>&1
+}
+
+# SIDE NAME LATE EARLY FOLDER: one timing session of the comparison
+run_side() {
+  VIEWS_COMPARE_SIDE=$1 VIEWS_DIR=$5 VIEWS_CELL=$top VIEWS_COMPARE_CORNER=$corner VIEWS_COMPARE_MODE=$mode \
+    VIEWS_COMPARE_LATE=$3 VIEWS_COMPARE_EARLY=$4 VIEWS_COMPARE_TABLE=$work/$2.txt \
+    SAMPLE_PERIOD=$period $(command_for scripts/views_compare.tcl) > "$work/$2.log" 2>&1
 }
 
 # NAME MODEL_TABLE: the report on the good netlist table, keeping its status
@@ -56,14 +66,63 @@ expect_failure() {
   echo "views-compare selftest $1: failed as expected: $(grep -m1 -- "$2" "$work/$1.report.log")"
 }
 
-# NAME FIGURE: the difference at the shifted port in a report
+# NAME FIGURE: the largest difference at the shifted port in a report
 difference() {
-  awk -v port="$shifted_port" -v figure="$2" '$1 == port && $2 == figure { print $NF; exit }' "$work/$1.rpt"
+  awk -v port="$shifted_port" -v figure="$2" '
+    $1 == port && $2 == figure { value = $NF + 0; if (!seen || (value < 0 ? -value : value) > (worst < 0 ? -worst : worst)) worst = value; seen = 1 }
+    END { if (seen) printf "%.4f\n", worst }
+  ' "$work/$1.rpt"
+}
+
+# EDIT PORT INPUT OUTPUT [OTHER]: a library with one pin's group edited; shift adds 50 ps to the
+# clock-to-output tables, remove drops the pin, copy takes the pin's group from the other library
+edit_library() {
+  "$python" - "$@" <<'EOF'
+import re
+import sys
+
+edit, port, source, target = sys.argv[1:5]
+
+def pin_group(text, port):
+    match = re.search(r'^\s*pin \("' + re.escape(port) + r'"\) \{', text, re.M)
+    if not match:
+        sys.exit(f'no pin {port} in the library')
+    depth = 0
+    for index in range(match.start(), len(text)):
+        if text[index] == '{':
+            depth += 1
+        elif text[index] == '}':
+            depth -= 1
+            if depth == 0:
+                return match.start(), index + 2
+    sys.exit(f'pin {port} does not close')
+
+text = open(source).read()
+begin, end = pin_group(text, port)
+group = text[begin:end]
+if edit == 'shift':
+    def shift_values(table):
+        return re.sub(r'-?\d+\.\d+', lambda number: f'{float(number.group()) + 0.050:.5f}', table.group())
+    group, count = re.subn(r'cell_(rise|fall) \(\w+\) \{\s*values \([^;]*\);', shift_values, group)
+    if count != 2:
+        sys.exit(f'{count} clock-to-output tables at {port}, not 2')
+elif edit == 'remove':
+    group = ''
+elif edit == 'copy':
+    other = open(sys.argv[5]).read()
+    other_begin, other_end = pin_group(other, port)
+    if other[other_begin:other_end] == group:
+        sys.exit(f'pin {port} is already alike in both libraries')
+    group = other[other_begin:other_end]
+else:
+    sys.exit(f'unknown edit {edit}')
+open(target, 'w').write(text[:begin] + group + text[end:])
+EOF
 }
 
 # the good views
-run_side netlist netlist "$views/${top}_slow.lib" "$views"
-run_side model model "$views/${top}_slow.lib" "$views"
+run_side netlist netlist "$late" "$early" "$views"
+run_side model model "$late" "$early" "$views"
 run_report good "$work/model.txt" || true
 for figure in late early; do
   if [ -z "$(difference good $figure)" ]; then
@@ -72,56 +131,36 @@ for figure in late early; do
   fi
 done
 
-# one output's clock-to-output arcs 50 ps later
-awk -v port="$shifted_port" '
-  $0 ~ "^ *pin\\(\"" port "\"\\)" { inside = 1 }
-  inside && $0 ~ "^ *pin\\(\"" && $0 !~ "\"" port "\"" { inside = 0 }
-  inside && /cell_(rise|fall)/ { delay = 1 }
-  inside && delay && /values\(/ {
-    match($0, /"[^"]*"/)
-    count = split(substr($0, RSTART + 1, RLENGTH - 2), numbers, ",")
-    text = ""
-    for (i = 1; i <= count; i++) text = text (i > 1 ? "," : "") sprintf("%.5f", numbers[i] + 0.050)
-    $0 = substr($0, 1, RSTART) text substr($0, RSTART + RLENGTH - 1)
-    delay = 0
-    shifted++
-  }
-  { print }
-  END { if (shifted != 2) exit 1 }
-' "$views/${top}_slow.lib" > "$work/shifted.lib" || {
+# one output's late clock-to-output arcs 50 ps later
+edit_library shift "$shifted_port" "$late" "$work/shifted_late.lib" || {
   echo "views-compare selftest: could not shift the arcs of $shifted_port" >&2
   exit 1
 }
-run_side model shifted "$work/shifted.lib" "$views"
+run_side model shifted "$work/shifted_late.lib" "$early" "$views"
 run_report shifted "$work/shifted.txt" || true
-expect_failure shifted "$shifted_port late differs by"
-# the constraints derate the model's arcs by 5%, so the shift shows as 47.5 to 52.5 ps
+expect_failure shifted "$shifted_port late .* differs by"
+# the chip's derates stop at the model's instance, so the late figure moves by 50 ps exactly and
+# the early figure not at all
 for figure in late early; do
   moved=$(awk -v a="$(difference good $figure)" -v b="$(difference shifted $figure)" 'BEGIN { printf "%.3f", b - a }')
-  if awk -v moved="$moved" 'BEGIN { exit !(moved < 0.047 || moved > 0.053) }'; then
-    echo "views-compare selftest shifted: $shifted_port $figure moved by $moved ns, not 0.050 ns" >&2
+  expected=$([ $figure = late ] && echo 0.050 || echo 0.000)
+  if awk -v moved="$moved" -v expected="$expected" 'BEGIN { exit !(moved < expected - 0.002 || moved > expected + 0.002) }'; then
+    echo "views-compare selftest shifted: $shifted_port $figure moved by $moved ns, not $expected ns" >&2
     exit 1
   fi
   echo "views-compare selftest shifted: $shifted_port $figure moved by $moved ns against the good model"
 done
 
-# one input pin left out of the model
-awk -v port="$missing_port" '
-  $0 ~ "^ *pin\\(\"" port "\"\\)" { skip = 1; depth = 0 }
-  skip { depth += gsub(/\{/, "{"); depth -= gsub(/\}/, "}"); if (depth == 0) { skip = 0; removed = 1 }; next }
-  { print }
-  END { if (!removed) exit 1 }
-' "$views/${top}_slow.lib" > "$work/missing.lib" || {
-  echo "views-compare selftest: could not remove $missing_port" >&2
-  exit 1
-}
-run_side model missing "$work/missing.lib" "$views" || true
+# one input pin left out of both models
+edit_library remove "$missing_port" "$late" "$work/missing_late.lib"
+edit_library remove "$missing_port" "$early" "$work/missing_early.lib"
+run_side model missing "$work/missing_late.lib" "$work/missing_early.lib" "$views" || true
 run_report missing "$work/missing.txt" || true
 expect_failure missing "missing $missing_port pin"
 
 # a line that the report does not know
 cp "$work/model.txt" "$work/unparsed.txt"
-echo "input $missing_port setup unknown" >> "$work/unparsed.txt"
+echo "figure low $missing_port setup rise unknown" >> "$work/unparsed.txt"
 run_report unparsed "$work/unparsed.txt" || true
 expect_failure unparsed "is not understood"
 
@@ -133,15 +172,33 @@ for file in "$views"/*; do
     *) ln -s "$(realpath "$file")" "$work/nospef/" ;;
   esac
 done
-if run_side netlist nospef "$views/${top}_slow.lib" "$work/nospef"; then
+if run_side netlist nospef "$late" "$early" "$work/nospef"; then
   echo "views-compare selftest nospef: the netlist session passed without a SPEF" >&2
   exit 1
 fi
-if ! grep -q "views: FAIL input .*_slow.spef is missing" "$work/nospef.log"; then
+if ! grep -q "views: FAIL input .*_$corner.spef is missing" "$work/nospef.log"; then
   tail -3 "$work/nospef.log" >&2
   echo "views-compare selftest nospef: the session stopped without naming the SPEF" >&2
   exit 1
 fi
 echo "views-compare selftest nospef: failed as expected: $(grep -m1 'views: FAIL' "$work/nospef.log")"
 
-echo "views-compare selftest: 4 bad inputs rejected in $(( $(date +%s) - start )) s"
+# one output's early arcs taken from its late arcs
+edit_library copy "$shifted_port" "$early" "$work/late_early.lib" "$late"
+run_side model late_early "$late" "$work/late_early.lib" "$views"
+run_report late_early "$work/late_early.txt" || true
+expect_failure late_early "$shifted_port early .* differs by"
+
+# models written without the block's variation
+VIEWS_DB=$database VIEWS_PARASITICS="$corner $views/${top}_$corner.spef" VIEWS_SDC=$views/model_sdc/bhs_slice.$mode.sdc \
+  VIEWS_MODE=$mode VIEWS_CELL=$top VIEWS_LIB_LATE=$work/underated_late.lib VIEWS_LIB_EARLY=$work/underated_early.lib \
+  VIEWS_MODEL_DERATES=0 SAMPLE_PERIOD=$period $(command_for scripts/views_model.tcl) > "$work/underated_model.log" 2>&1 || {
+  tail -3 "$work/underated_model.log" >&2
+  echo "views-compare selftest underated: the models were not written" >&2
+  exit 1
+}
+run_side model underated "$work/underated_late.lib" "$work/underated_early.lib" "$views"
+run_report underated "$work/underated.txt" || true
+expect_failure underated " differs by "
+
+echo "views-compare selftest: 6 bad inputs rejected in $(( $(date +%s) - start )) s"
