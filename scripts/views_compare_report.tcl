@@ -186,6 +186,21 @@ if {[llength $ranked]} {
   puts $stream [format "Largest difference %+.3f ns at %s %s %s, point %s (netlist %.3f ns, model %.3f ns)." \
     $difference $name $figure $transition $point $netlist_value $model_value]
 }
+# the largest difference of each kind of figure, in the ranked order
+foreach label {"at the inputs" "late at the outputs" "early at the outputs"} figures {{setup hold} late early} {
+  set found 0
+  foreach row $ranked {
+    lassign $row name figure transition point clock netlist_value model_value difference
+    if {$figure in $figures} {
+      puts $stream [format "Largest %s: %+.3f ns, %s %s %s at point %s." $label $difference $name $figure $transition $point]
+      set found 1
+      break
+    }
+  }
+  if {!$found} {
+    puts $stream "Largest $label: none compared."
+  }
+}
 puts $stream ""
 puts $stream [format "%-16s %-6s %5s %-4s %-11s %9s %9s %9s" group figure ports edge point netlist model difference]
 foreach key [lsort -dictionary [dict keys $groups]] {

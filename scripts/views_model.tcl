@@ -37,9 +37,9 @@ if {!$keep_derates} {
 }
 
 # table indices: clock transition, data transition at an input, load at an output
-set clock_slews {0.0186 0.174 0.3294}
+set clock_slews {0.0186 0.0966 0.174 0.3294}
 set data_slews {0.0186 0.0966 0.174 0.3294 0.6408 1.263}
-set loads {0.001 0.0234 0.039 0.0648 0.108 0.18 0.3}
+set loads {0.001 0.005 0.0117 0.0234 0.039 0.0648 0.108 0.18 0.3}
 set points [expr {max([llength $data_slews], [llength $loads])}]
 
 # ports by kind
@@ -89,6 +89,7 @@ proc requirement {path_end} {
 proc input_checks {port transition side every} {
   set found {}
   set bounded 0
+  set clocked 0
   set worst ""
   set count [expr {$every ? 1000000 : 1}]
   foreach path_end [find_timing_paths -${transition}_from $port -path_delay $side \
@@ -113,6 +114,8 @@ proc input_checks {port transition side every} {
     }
     if {[$path_end is_path_delay]} {
       set bounded 1
+    } else {
+      set clocked 1
     }
     if {$worst eq "" || [$path_end slack] < $worst} {
       set worst [$path_end slack]
@@ -121,6 +124,8 @@ proc input_checks {port transition side every} {
       regexp {^\S+ \S+ [v^](?:min|max) (\S+) } [$start tag] -> launch
     }
   }
+  # a bound alone ignores the clock latency, so its requirement does not move with the clock
+  set bounded [expr {$bounded ? ($clocked ? 1 : 2) : 0}]
   if {$worst eq ""} {
     return [list $found $bounded $worst {} {}]
   }
@@ -217,6 +222,7 @@ set slews {}
 set insertion {}
 set start [clock seconds]
 set first_reference {}
+set bound_checks {}
 set clock_index -1
 foreach clock_slew $clock_slews {
   incr clock_index
@@ -238,20 +244,38 @@ foreach clock_slew $clock_slews {
     # inputs: at the first point of the first clock transition a path search for every port; after
     # it a port with one check moves its requirement by its own slack and, at another clock
     # transition, by the shift of its input's arrival, which the reference register's latency sets
-    # for every port on that clock; a port with more than one check or a path delay bound is
-    # searched at every point
+    # for every port on that clock; a port with more than one check is searched at every point,
+    # but a port with path delay bounds alone only at the first clock transition and the last,
+    # since a bound ignores the clock latency
     if {$point < [llength $data_slews]} {
       foreach name $data_inputs {
         set port [get_ports $name]
         foreach transition {rise fall} {
           foreach side {max min} {
             set slack [port_slack $port $side $transition]
-            if {$point == 0 && ($clock_index == 0 || ![lindex [dict get $first_reference $name $transition $side] 2])} {
+            set first_single 0
+            set first_bound 0
+            if {$clock_index > 0} {
+              lassign [dict get $first_reference $name $transition $side] - - first_single first_bounded
+              set first_bound [expr {$first_bounded == 2}]
+            }
+            if {$point == 0 && $first_bound && $clock_index < [llength $clock_slews] - 1} {
+              # the last clock transition searches the bound again, and checks that it stood
+              set found [dict get $bound_checks $name $transition $side 0]
+              dict set reference $name $transition $side [list $found $slack 0 2]
+            } elseif {$point == 0 && !$first_single} {
               lassign [input_checks $port $transition $side 0] found bounded worst arrival launch
               if {$bounded} {
                 lassign [input_checks $port $transition $side 1] found bounded worst arrival launch
               }
               set single [expr {!$bounded && [dict size $found] == 1 && $slack ne "" && abs($slack - $worst) < 2e-15}]
+              if {$bounded == 2 && $clock_index > 0} {
+                dict for {key value} [dict get $bound_checks $name $transition $side 0] {
+                  if {![dict exists $found $key] || abs($value - [dict get $found $key]) > 1e-4} {
+                    fail "$name $transition $side: the bound's requirement $key moves with the clock transition"
+                  }
+                }
+              }
               dict set reference $name $transition $side [list $found $slack $single $bounded]
               if {$clock_index == 0} {
                 dict set first_reference $name $transition $side [list $found $slack $single $bounded $arrival $launch]
@@ -285,11 +309,16 @@ foreach clock_slew $clock_slews {
                 dict for {key value} $first {
                   dict set found $key [expr {$value + 1e9 * ($first_slack - $slack)}]
                 }
+              } elseif {$bounded == 2 && $clock_index > 0} {
+                set found [dict get $bound_checks $name $transition $side $point]
               } elseif {[dict size $first]} {
                 lassign [input_checks $port $transition $side $bounded] found bounded worst
               } else {
                 set found {}
               }
+            }
+            if {$clock_index == 0} {
+              dict set bound_checks $name $transition $side $point $found
             }
             dict for {key value} $found {
               dict lappend checks [list $name $transition $side {*}$key] $value
