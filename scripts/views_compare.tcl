@@ -171,6 +171,37 @@ foreach bit $bits {
   }
 }
 
+# with parasitics on the net, the timer takes a port's load as the net's whole capacitance, so
+# on the netlist side each output's own wire is added to the load that the chip puts on it
+set own_wire {}
+foreach name $outputs {
+  set own_wire_cap 0.0
+  if {$instance eq ""} {
+    set net [get_nets -quiet $name]
+    if {[llength $net] != 1} {
+      puts "views-compare: FAIL output $name has no net of its name"
+      exit 1
+    }
+    set own_wire_cap [expr {1e12 * [$net capacitance [sta::cmd_scene] max]}]
+  }
+  dict set own_wire $name $own_wire_cap
+}
+proc external_load {args} {
+  set value [lindex $args end-1]
+  if {[llength $args] != 2 || ![string is double -strict $value]} {
+    puts "views-compare: FAIL set_load $args is not a load and a port list"
+    exit 1
+  }
+  foreach port [lindex $args end] {
+    set name [get_full_name $port]
+    if {![dict exists $::own_wire $name]} {
+      puts "views-compare: FAIL set_load names $name, which is not an output"
+      exit 1
+    }
+    set_load [expr {$value + [dict get $::own_wire $name]}] $port
+  }
+}
+
 # the constraints' drivers and loads; at the index points only the clocks' drivers stand
 set drives {}
 set stream_drives [open constraints/bhs_slice.ports.sdc]
@@ -242,11 +273,11 @@ set stopped {}
 foreach {point slew load} $points {
   if {$point eq "constraints"} {
     foreach line $drives {
-      eval $line
+      eval [string map {set_load external_load} $line]
     }
   } else {
     set_input_transition $slew [get_ports $data_inputs]
-    set_load $load [get_ports $outputs]
+    external_load $load [get_ports $outputs]
   }
   puts $stream "point $point $slew $load"
   foreach name $data_inputs {

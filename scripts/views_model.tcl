@@ -132,7 +132,8 @@ proc input_checks {port transition side every} {
   return [list $found $bounded $worst $arrival $launch]
 }
 
-# the port's worst slack in seconds; the property gives ns to 1 fs
+# the port's worst slack in seconds; the property gives ns to 1 fs, and the timer keeps slack in
+# single precision, so a port's slack and its worst path's agree only to a few fs at 20 ns
 proc port_slack {port side transition} {
   set slack [get_property $port slack_${side}_$transition]
   if {![string is double -strict $slack] || abs($slack) > 1e6} {
@@ -232,7 +233,12 @@ foreach clock_slew $clock_slews {
   for {set point 0} {$point < $points} {incr point} {
     set data_point [expr {min($point, [llength $data_slews] - 1)}]
     set_input_transition [lindex $data_slews $data_point] [get_ports $data_inputs]
-    set_load [lindex $loads [expr {min($point, [llength $loads] - 1)}]] [get_ports $outputs]
+    # with parasitics on the net, the timer takes a port's load as the net's whole capacitance,
+    # so each output's own wire is added to the load that the chip puts on the pin
+    set load [lindex $loads [expr {min($point, [llength $loads] - 1)}]]
+    foreach name $outputs {
+      set_load [expr {$load + [net_load $name max]}] [get_ports $name]
+    }
     set ::stamp [clock milliseconds]
     sta::worst_slack_cmd max
 
@@ -268,7 +274,7 @@ foreach clock_slew $clock_slews {
               if {$bounded} {
                 lassign [input_checks $port $transition $side 1] found bounded worst arrival launch
               }
-              set single [expr {!$bounded && [dict size $found] == 1 && $slack ne "" && abs($slack - $worst) < 2e-15}]
+              set single [expr {!$bounded && [dict size $found] == 1 && $slack ne "" && abs($slack - $worst) < 1e-13}]
               if {$bounded == 2 && $clock_index > 0} {
                 dict for {key value} [dict get $bound_checks $name $transition $side 0] {
                   if {![dict exists $found $key] || abs($value - [dict get $found $key]) > 1e-4} {
