@@ -332,6 +332,9 @@ block's own 5% on-chip variation is inside every arc, so the chip's cell-delay d
 must not be applied to the block's instance again. Its net derates apply to the chip's
 wires as usual.
 
+The delay tables are indexed by the load outside the block, and the block's own wire to
+each output pin is inside the arcs. The chip's load on a pin is its own wire and pins.
+
 The arcs count from the block's clock ports, so the chip's clock arrival at
 ``clk_sample`` and ``clk_ref`` is the reference of every check and clock-to-output time.
 The clock pins' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs give the

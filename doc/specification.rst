@@ -1280,10 +1280,14 @@ arc.
      - ``min_clock_tree_path``, ``max_clock_tree_path``
      - the earliest early and the latest late latency of any register
 
-Check tables are indexed by the clock's transition at its port (0.0186, 0.174 and
-0.3294 ns) and the data transition at the input (0.0186 to 1.263 ns in six steps). Delay
-tables are indexed by the clock's transition and the load at the output (0.001 to
-0.3 pF, the kit's seven load steps). An input's capacitance is its net's wire and pin
+Check tables are indexed by the clock's transition at its port (0.0186, 0.0966, 0.174
+and 0.3294 ns) and the data transition at the input (0.0186 to 1.263 ns in six steps).
+Delay tables are indexed by the clock's transition and the load outside the block at the
+output (0.001 to 0.3 pF in nine steps, with 0.005 and 0.0117 pF added to the kit's
+seven, since the delay bends at small loads). With parasitics on a net, the timer takes a
+port's ``set_load`` as the net's whole capacitance, so the script sets each output's
+load to the table's value plus the capacitance of the port's own net (19.8 fF at
+``sts_data[2]``, for example). An input's capacitance is its net's wire and pin
 capacitance at that corner. An output's ``max_capacitance`` is 0.3 pF less its own net.
 Each input is measured by a path search at the first table point. A port with a single
 check then follows its own slack through the other points of the table, and at the other
@@ -1302,8 +1306,9 @@ reset arcs hold only the delay and margin inside the block.
 
 The models leave out the block's internal paths, the clock reconvergence between the
 chip's clock tree and the block's, the clock uncertainty (the chip applies its own), and
-power. A bound that ends where case analysis stops the path has no capture clock and no
-arc (in ``func`` mode, each reset at the bypass multiplexer).
+power. A bound that ends at a pin without a timing arc onwards has no capture clock and
+no arc (each reset at the bypass multiplexer that ``func`` mode turns off, and
+``rst_sample_n`` at ten antenna diodes in ``shift`` mode).
 
 Comparison and read-back
 ------------------------
@@ -1314,7 +1319,8 @@ and the kit's Liberty, at every corner and in both modes. Both sides read sign-o
 constraints of the mode at the revision's period, and the model's instance has its
 cell-delay derates at 1.0. Each port is compared, rise and fall apart, at three points
 of the index ranges (0.0186 ns and 0.001 pF, 0.45 ns and 0.085 pF, 1.263 ns and 0.3 pF)
-and at the constraints' drivers and loads. A figure is the setup or hold requirement at
+and at the constraints' drivers and loads. On the netlist side each output's own net is
+added to the load, as in the models. A figure is the setup or hold requirement at
 an input or the late or early clock-to-output time at an output, and a difference over
 20 ps fails, as does a port, check, clock or line that cannot be compared.
 ``make views-compare-selftest`` runs it on six bad inputs.

@@ -367,7 +367,7 @@ foreach {point slew load} $points {
     }
   }
 }
-# a bound that ends where case analysis stops the path has no capture clock to check it by
+# a bound that ends at a pin without a timing arc onwards has no capture clock to check it by
 dict for {name ends} $stopped {
   foreach end [dict keys $ends] {
     puts $stream "stopped $name $end"

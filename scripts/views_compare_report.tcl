@@ -179,7 +179,7 @@ set point_names [lmap {point values} [dict get $netlist points] {
 puts $stream "Points: [join $point_names {, }]."
 puts $stream "$compared figures compared, $over over $limit ns, [llength $failures] failures in all."
 dict for {name ends} [dict get $netlist stopped] {
-  puts $stream "Not compared: the bound from $name ends at [join [dict keys $ends] {, }], where case analysis stops the path, with no capture clock."
+  puts $stream "Not compared: the bound from $name also ends at [join [lsort -dictionary [dict keys $ends]] {, }], pins without a capture clock."
 }
 if {[llength $ranked]} {
   lassign [lindex $ranked 0] name figure transition point clock netlist_value model_value difference

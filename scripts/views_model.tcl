@@ -97,12 +97,14 @@ proc input_checks {port transition side every} {
     if {[$path_end is_unconstrained] || !([$path_end is_check] || [$path_end is_path_delay])} {
       continue
     }
-    # a bound that ends where case analysis stops the path (the reset bypass in func mode) has
-    # no capture clock, and no chip timer could check an arc to it
+    # a bound that ends at a pin without a timing arc onwards (the reset bypass that case
+    # analysis turns off, an antenna diode) has no capture clock, and no chip timer could check
+    # an arc to it; it may hide the port's other ends from a search of the worst path alone
     set target [$path_end target_clk]
     if {$target eq "NULL"} {
       if {[$path_end is_path_delay] && ![$path_end is_check]} {
         dict set ::stopped [get_full_name $port] [get_full_name [$path_end pin]] 1
+        set bounded 1
         continue
       }
       fail "[get_full_name $port] $side path to [get_full_name [$path_end pin]] has no capture clock"
@@ -352,7 +354,7 @@ foreach clock_slew $clock_slews {
 }
 
 dict for {name ends} $stopped {
-  puts "views: $name: the bound ends at [join [dict keys $ends] {, }] with no capture clock, and is not modelled there"
+  puts "views: $name: the bound also ends at [join [dict keys $ends] {, }], with no capture clock, and is not modelled there"
 }
 
 # every arc needs a figure at every point of its table
