@@ -349,9 +349,12 @@ period with the clock latency ignored and no hold check:
    set_max_delay 7.8125 -ignore_clock_latency -from [get_pins {slice0/rst_sample_n slice0/rst_ref_n}]
    set_false_path -hold -from [get_pins {slice0/rst_sample_n slice0/rst_ref_n}]
 
-with 7.519 ns for the 133 MHz revision. The ``clk_ref`` to ``clk_sample`` bound of the
-constraints applies in the same way to ``tref_time`` and ``tref_epoch`` where they reach
-``clk_sample``.
+with 7.519 ns for the 133 MHz revision. Without the bound, a chip whose resets are
+launched by a clock checks the same arcs in a single cycle, with the block's clock
+latency left out of the capture side, which is pessimistic by that latency. The time
+reference inputs reach only ``clk_ref``
+registers, so the ``clk_ref`` to ``clk_sample`` bound of the constraints stays inside the
+block.
 
 The models leave out the block's internal paths, the clock reconvergence between the
 chip's tree and the block's, the clock uncertainty, which the chip sets, signal

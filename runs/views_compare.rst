@@ -1,113 +1,169 @@
 views_compare: timing models against the flat netlist
 ======================================================
 
-``make views-compare-record`` timed each revision's slow Liberty model in a wrapper
-and, beside it, the flat netlist with its slow SPEF, the kit's slow cell and SRAM
-Liberty and sign-off's func constraints at the revision's period, with propagated
-clocks. Both sides read the same constraints, driving cells and loads included. The
-figures are the setup and hold requirement at each input (data delay from the port less
-the capturing clock's latency plus the check's margin, the quantity that the model's
-``setup_rising`` and ``hold_rising`` arcs hold) and the late and early clock-to-output
-time at each output. The generated summary of the four revisions is
-``runs/views_compare.txt``. The views compared are those of release 1.2 (run
-release_1_2), whose models are written from constraints without the output load.
+``make views-compare-record`` timed each revision's late and early Liberty models in a
+wrapper and, beside them, the flat netlist with its SPEF and the kit's cell and SRAM
+Liberty, at the slow, typical and fast corners and in the ``func`` and ``shift`` modes,
+with sign-off's constraints of the mode at the revision's period and propagated clocks.
+The wrapper reads the late model with ``read_liberty -max`` and the early one with
+``-min``, and sets the cell-delay derates of the model's instance to 1.0, as a chip
+must. Each port was compared with rise and fall apart at four points: the low, middle
+and high ends of the models' index ranges (0.0186, 0.45 and 1.263 ns of input transition
+with 0.001, 0.085 and 0.3 pF of output load) and the constraints' drivers and loads. The
+figures are the setup and hold requirement at each input and the late and early
+clock-to-output time at each output. The generated summary of all 24 cases is
+``runs/views_compare.txt``.
 
-In each of the four revisions 1,478 of the 1,479 compared figures are more than 20 ps
-off, so the comparison fails on each. The largest differences are these.
+The comparison passed in all 24 cases, with no figure over 20 ps and nothing that it
+could not compare. In both modes the largest difference at each corner was the same to
+the picosecond, so each row gives both.
 
 .. list-table::
    :header-rows: 1
 
    * - revision
-     - largest difference (ns)
-     - port
-     - largest at an output, late / early (ns)
+     - corner
+     - figures, func / shift
+     - largest at the inputs (ns)
+     - largest late (ns)
+     - largest early (ns)
    * - ``bhs_slice`` 128
-     - -0.270
-     - ``cfg_data[24]`` setup
-     - -0.032 / +0.053 (``scan_out``)
+     - slow
+     - 11828 / 11828
+     - +0.006 (``tref_time[16]``)
+     - +0.006 (``scan_out[8]``)
+     - +0.004 (``scan_out[8]``)
+   * - ``bhs_slice`` 128
+     - typical
+     - 11828 / 11828
+     - +0.005 (``tref_time[16]``)
+     - +0.005 (``scan_out[8]``)
+     - +0.004 (``scan_out[8]``)
+   * - ``bhs_slice`` 128
+     - fast
+     - 11828 / 11828
+     - +0.004 (``tref_time[18]``)
+     - +0.004 (``scan_out[8]``)
+     - +0.003 (``scan_out[8]``)
    * - ``bhs_slice`` 133
-     - -0.255
-     - ``cfg_data[24]`` setup
-     - -0.032 / +0.053 (``scan_out``)
+     - slow
+     - 11828 / 11828
+     - +0.006 (``tref_time[16]``)
+     - +0.006 (``scan_out[8]``)
+     - +0.004 (``scan_out[8]``)
+   * - ``bhs_slice`` 133
+     - typical
+     - 11828 / 11828
+     - +0.005 (``tref_time[16]``)
+     - +0.005 (``scan_out[8]``)
+     - +0.004 (``scan_out[8]``)
+   * - ``bhs_slice`` 133
+     - fast
+     - 11828 / 11828
+     - +0.004 (``tref_time[18]``)
+     - +0.004 (``scan_out[8]``)
+     - +0.003 (``scan_out[8]``)
    * - ``bhs_slice_t5`` 128
-     - -0.264
-     - ``sts_ready`` setup
-     - -0.030 / +0.055 (``scan_out``)
+     - slow
+     - 11828 / 11828
+     - +0.006 (``scan_in[8]``)
+     - +0.006 (``scan_out[8]``)
+     - +0.004 (``scan_out[8]``)
+   * - ``bhs_slice_t5`` 128
+     - typical
+     - 11828 / 11828
+     - +0.005 (``tref_time[23]``)
+     - +0.005 (``scan_out[8]``)
+     - +0.003 (``scan_out[8]``)
+   * - ``bhs_slice_t5`` 128
+     - fast
+     - 11828 / 11828
+     - +0.004 (``tref_time[45]``)
+     - +0.004 (``scan_out[8]``)
+     - +0.003 (``scan_out[8]``)
    * - ``bhs_slice_t5`` 133
-     - -0.259
-     - ``sts_ready`` setup
-     - -0.030 / +0.055 (``scan_out``)
+     - slow
+     - 11828 / 11828
+     - +0.006 (``scan_in[8]``)
+     - +0.006 (``scan_out[8]``)
+     - +0.004 (``scan_out[8]``)
+   * - ``bhs_slice_t5`` 133
+     - typical
+     - 11828 / 11828
+     - +0.005 (``tref_time[23]``)
+     - +0.005 (``scan_out[8]``)
+     - +0.003 (``scan_out[8]``)
+   * - ``bhs_slice_t5`` 133
+     - fast
+     - 11828 / 11828
+     - +0.004 (``tref_time[45]``)
+     - +0.004 (``scan_out[8]``)
+     - +0.003 (``scan_out[8]``)
 
-The first comparison, of the views of release 1.1 and of the derivative's first pass
-(t5_full_01), whose models still counted the output load twice, gave -0.270, -0.255,
--0.281 and -0.281 ns at the inputs and up to +0.079 ns late and +0.138 ns early at the
-outputs.
+The differences run from -0.004 ns (``tref_epoch`` setup in ``bhs_slice`` 128, slow
+corner, low point) to +0.006 ns. What is left comes from the table's interpolation and
+from the model side, where each input's net is a lumped pin capacitance at the driver.
+These figures are those of the trial on commit 0ccd45f, with the views of the release
+1.2 databases in the working build.
 
-Causes
-------
+Release 1.2 models
+------------------
 
-The three causes below were separated on the 128 MHz revision of ``bhs_slice``, in
-sessions that timed the flat netlist with and without the derates and driving cells,
-and with a model rewritten from the same database.
+The models of release 1.2 were written by OpenSTA's ``write_timing_model`` and
+compared at the slow corner in ``func`` mode only. In each revision 1,478 of 1,479
+figures were more than 20 ps off, up to -0.270 ns (``cfg_data[24]`` setup in
+``bhs_slice`` 128) and -0.264 ns (``sts_ready`` setup in ``bhs_slice_t5`` 128), and the
+outputs were -0.032 to +0.055 ns off. The causes were these.
 
-Setup and hold at the inputs lack the 5% on-chip variation. OpenSTA's
-``write_timing_model`` sets the constraints' timing derates aside while it measures,
-so every check arc is nominal, and the chip's ``-cell_delay`` derates do not reach check
-arcs. At ``ch_data[0]`` the flat netlist's setup requirement is -1.237 ns without derates
-and driving cells, which is the model's own margin to the picosecond, and -1.093 ns with
-both. The derates account for 0.162 ns of that and the driving cells for -0.018 ns.
-The model is optimistic for setup and hold at every input by 5% of the data delay plus
-the capturing clock's latency, 0.04 to 0.28 ns.
+* The writer sets the constraints' derates aside while it measures, so every setup and
+  hold arc was nominal, and a chip's ``-cell_delay`` derate does not reach check arcs.
+  At ``ch_data[0]`` the flat netlist's setup requirement was -1.237 ns without derates
+  and driving cells, the model's own value to the picosecond, and -1.093 ns with both.
+* Each output had one clock-to-output arc, written from the late arrival, so the early
+  figure was the late arc derated by 0.95, 36 to 55 ps later than the netlist's.
+* The reset bound, ``set_max_delay -ignore_clock_latency``, became ``setup_rising`` arcs
+  less the clock latency, where the bound ignores the latency, and the recovery checks
+  were folded into them.
 
-The clock-to-output arcs count the 0.020 pF output load twice. The model constraints
-keep ``set_load``, so the arrival that the writer measures already drives the load, and
-the table adds the load's delay again when the chip indexes it. At ``bf_data[0]`` the
-model's fall delay at 0.001 pF is 3.494 ns, where the flat netlist gives 3.497 ns with
-the load. A model written from the same database with constraints without
-``set_load`` (and otherwise unchanged, which rewrote the shipped model bit for bit)
-moved every late difference from about +0.063 ns to about -0.024 ns.
+The release 1.3 writer, ``scripts/views_model.tcl``, measures each arc on the flat
+netlist with the derates in place, writes a late and an early model with the same arcs,
+indexes the check tables by clock and data transition and the delay tables by clock
+transition and load, and gives the resets setup and recovery arcs of delay and margin
+alone (specification, section Hand-off views).
 
-.. list-table::
-   :header-rows: 1
+Trials on the way
+-----------------
 
-   * - ``bhs_slice`` 128, group maximum
-     - model as shipped (ns)
-     - model without ``set_load`` (ns)
-   * - ``bf_data`` late / early
-     - +0.063 / +0.123
-     - -0.023 / +0.036
-   * - ``sts_data`` late / early
-     - +0.075 / +0.115
-     - -0.025 / +0.040
-   * - ``scan_out`` late / early
-     - +0.069 / +0.125
-     - -0.032 / +0.053
-   * - inputs, setup and hold
-     - unchanged
-     - unchanged
+The first comparison of the new models, on ``bhs_slice`` 128 at the slow corner in
+``func`` mode, passed at 11,828 figures with its largest difference +0.015 ns, at
+``sts_data[2]`` late rise at the constraints' 0.020 pF load. Two loads were then added
+to the table (0.005 and 0.0117 pF), which moved it by 1 ps only. The cause was the
+timer's reading of a port load. With parasitics on the net, OpenSTA takes ``set_load``
+on a port as the net's whole capacitance: ``sts_data[2]``'s net held 19.78 fF with loads
+of 0.001 to 0.015 pF and 20.0 fF with 0.020 pF, and its late arrival stayed at 3.459 ns
+throughout. The models and the netlist side of the comparison now add each output's own
+net to the load that the chip puts on the pin, and the largest difference of that case
+fell to +0.006 ns.
 
-The early clock-to-output is the late arc derated by 0.95, because the model holds one
-arc per output, written from the late arrival. The remaining early difference is the
-gap between the fastest and slowest path to the port.
+The same reading applies to sign-off, whose constraints set 0.020 pF on every output.
+With each output's own wire added, the late arrival at the outputs of ``bhs_slice`` 128
+moved by 0.004 to 0.092 ns (``sts_data``) at the slow corner, and the worst output slack
+of ``bhs_slice_133`` at the slow corner in ``func`` mode went from +1.347 to +1.257 ns
+(``scan_out[5]``). No verdict changes.
 
-The resets reach ends that the model cannot hold. ``set_max_delay -ignore_clock_latency``
-on ``rst_sample_n`` and ``rst_ref_n`` also ends at gate inputs with no clock
-(``_26483_/A1``), which have no arc in the model. The clocked ends become
-``setup_rising`` arcs less the clock latency (-1.970 ns at ``rst_sample_n``), where
-sign-off's bound ignores the latency, and the recovery checks are folded into the same
-arcs. The worst path delay slack is 7.656 ns in the wrapper and 6.309 ns on the netlist
-at 128 MHz.
+In ``shift`` mode the first models lacked ``rst_sample_n``'s falling setup check against
+``clk_sample``: the worst end of the reset bound was an antenna diode, which has no
+capture clock, and a search for the worst path alone stopped there. A bound that ends at
+such a pin now sends its port to the search of every end.
 
-What was not checked
---------------------
+What was not compared
+---------------------
 
-Only the slow models in func mode were compared. The typical and fast models and the
-shift mode were not. ``scan_en`` and ``scan_mode`` are held by the func constraints'
-case analysis and are listed as untimed. The 133 MHz views of ``bhs_slice`` were built
-before its final database was written again, and were compared as they are. The
-self-test (``make views-compare-selftest``, with and without ``VARIANT=t5``) moved one
-output's arcs by 50 ps, left ``tref_epoch`` out of the model, added a line that the
-report does not know and took the SPEF away. The comparison rejected each of them, and
-the moved port's late and early figures moved by 0.053 ns and 0.048 ns, the shift under
-the constraints' derates.
+``scan_en`` and ``scan_mode`` are held by the ``func`` constraints' case analysis and are
+untimed there, on both sides. A bound that ends at a pin without a timing arc onwards has
+no capture clock and no arc in the models, so it is listed in the summary and not
+compared: each reset at the bypass multiplexer in ``func`` mode, and ``rst_sample_n`` at
+ten antenna diodes in ``shift`` mode. The models' tables were compared at the points
+above, and the clock's transition at the constraints' driver alone. The comparison
+self-test (``make views-compare-selftest``) and the read-back (``make views-readback`` and
+its self-test) are recorded in ``runs/release_1_3.rst``.

@@ -30,17 +30,15 @@ rises from the `clk_sample` pin up the channel between the delay-line and coeffi
 macros. Cells without a hierarchical name take the unit of the cells they drive, and the
 clock and scan-enable buffers are grey.
 
-This is release 1.2, commit 856ee0b. It holds the four-tap block `bhs_slice` at 128 MHz and
-its 133 MHz revision `bhs_slice_133`, unchanged from release 1.1, and the five-tap
-derivative `bhs_slice_t5` with its 133 MHz revision `bhs_slice_t5_133`. One
-`make signoff SIGNOFF_FLAGS=--release` in a fresh clone of that commit, with an empty
-`build/`, built all four revisions side by side, ran sign-off and the project's own
-checks on each, and ended with exit 0 in 87 minutes (`runs/release_1_2.rst`). All four
-revisions gave SIGNOFF PASS. The four-tap databases are byte for byte those of release
-1.1. Every database of the run is byte for byte that of a first release run on commit
-9b69156, in which the derivative failed sign-off's `record` check alone, because
-`runs/signoff.csv` still held the figures of its first pass; commit 856ee0b recorded
-the closed derivative's figures and changed nothing else.
+This is release 1.3. It holds the four-tap block `bhs_slice` at 128 MHz and its 133 MHz
+revision `bhs_slice_133`, and the five-tap derivative `bhs_slice_t5` with its 133 MHz
+revision `bhs_slice_t5_133`, with the databases of release 1.2 and new timing models.
+Each revision's models, a late and an early one for each corner and mode, give the flat
+netlist's timing at every port within 0.006 ns across their tables in a trial on the
+release 1.2 databases (commit 0ccd45f, `runs/views_compare.rst`). The sign-off figures
+are those of release 1.2, commit 856ee0b, whose run gave SIGNOFF PASS for all four
+revisions (`runs/release_1_2.rst`); release 1.3 builds the same databases again from a
+clean checkout.
 
 ## Targets and results
 
@@ -62,20 +60,23 @@ the closed derivative's figures and changed nothing else.
 | static IR drop | 3% per rail | 0.092% | 0.096% | 0.090% | 0.094% |
 | DRC, LVS | clean, no waiver | clean | clean | clean, extra rules clean | clean, extra rules clean |
 | sign-off | SIGNOFF PASS with --release | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| timing models against the flat netlist, 3 corners, 2 modes | within 20 ps at every port | 0.006 ns | 0.006 ns | 0.006 ns | 0.006 ns |
 
-Every figure comes from run release_1_2 on commit 856ee0b: sign-off's reports for slack,
+The figures come from run release_1_2 on commit 856ee0b: sign-off's reports for slack,
 outline, cells, throughput, latency, power, drop, DRC and LVS, and the project's own
 checks for clock insertion and skew, SRAM output capacitance, utilization and the
-instance count. The four-tap figures equal those of release 1.1, whose databases the
-release rebuilt bit for bit, and `runs/signoff.csv` holds them from run kitlib_01 and the
-derivative's from the first release run's databases, which the release run rebuilt bit
-for bit. This is a single flat level,
+instance count. The timing models' row is the largest difference of the trial
+comparison on commit 0ccd45f, over three corners, two modes and four points. The
+four-tap figures equal those of release 1.1, and `runs/signoff.csv` holds them from run
+kitlib_01 and the derivative's from the first release 1.2 run's databases. This is a single flat level,
 so flat timing is sign-off's own timing. DRC does not check density, which is left to the
 chip.
 
 ## What is closed and what is open
 
-Closed for all four revisions: the specification and interface (`doc/`), the RTL at full
+Closed for all four revisions: the timing models at every corner and in both modes, each
+compared with the flat netlist within 20 ps at every port, and every view read back
+against its database and constraints; the specification and interface (`doc/`), the RTL at full
 size, the reference model and its generated cases, the self-checking testbench (passing
 on the RTL and on every revision's netlists), coverage and mutants, constraints for the
 `func` and `shift` modes, the flow from synthesis through a timing ECO on the routed
@@ -93,11 +94,17 @@ Open:
 - Two mutants survive in both builds (9, the time flag synchronizer's first stage
   inverted, and 95, a dwell-unit register without reset), argued in
   `runs/mutants_03.rst` to have no effect at the ports; gate-level mutants were not run.
-- The timing models differ from the flat netlists by more than 20 ps at every timed
-  port but one, up to 0.27 ns at the configuration and status inputs
-  (`runs/views_compare.rst`): the models carry no on-chip-variation derate in their check
-  arcs, and their clock-to-output arcs are 23 to 55 ps off. The models serve with that
-  margin added, or the netlist and SPEF serve in their place.
+- The timing models hold only the ports' arcs: the block's internal paths, the clock
+  reconvergence between the chip's tree and the block's, signal integrity and power
+  are left out, and a reset bound's ends at pins without a capture clock (the bypass
+  multiplexer in `func` mode, antenna diodes in `shift` mode) have no arc. The models
+  were compared at three points of their index ranges and at the constraints' drivers
+  and loads, with the clock at its constraint driver alone.
+- With parasitics on a net, the timer reads an output's 0.020 pF `set_load` as the
+  net's whole capacitance, so sign-off times the outputs without their own wire. Added,
+  it moves the outputs' late arrival by up to 0.092 ns (`sts_data`, `bhs_slice` 128, slow
+  corner), and the worst output slack of `bhs_slice_133` from +1.347 to +1.257 ns. The
+  timing models add each output's own wire.
 - `bhs_slice_t5` and `bhs_slice_t5_133`: the worst capacitance at a cell output is
   295.6 fF and 298.0 fF against 300 fF, a thin margin on the extracted wires.
 - Density is not checked by DRC at block level and is left to the chip.
@@ -136,12 +143,13 @@ from `$PDK_ROOT/ihp-sg13g2`; no kit file is copied into the repository.
 | `make finish` | synthesis through the GDS, one database per stage in `build/pnr/`: floorplan, grid, placement, repair, clock tree, route, ECO on the routed database, finishing |
 | `make signoff` | everything from a clean build, for `bhs_slice` and `bhs_slice_t5` side by side: `signoff run` and the project's own checks (`make own-checks`), then the 133 MHz ECO rounds, their sign-off and `make own-checks-133` |
 | `make VARIANT=t5 finish` | the five-tap derivative's stages into `build/t5/`, and any other target for the derivative in the same way |
-| `make signoff SIGNOFF_FLAGS=--release` | the same with the release bars, as release 1.2 was run |
+| `make signoff SIGNOFF_FLAGS=--release` | the same with the release bars, as release 1.3 was run |
 | `make own-checks-133` | the own checks on the 133 MHz layout, with the count of instances that the ECO touched |
 | `make eco133` | the 133 MHz ECO rounds of `eco/` on the signed-off 128 MHz database, into `build/eco133/` |
-| `make views` | the hand-off views of both revisions into `build/views/` (GDS, abstract LEF, Liberty and SPEF at three corners, netlists, SDC by mode) |
-| `make views-compare` | times each revision's slow timing model beside its flat netlist, SPEF and sign-off's constraints, port by port (`runs/views_compare.txt` from `make views-compare-record`) |
-| `make views-manifest` | lists every view file with its size and MD5 sum (`runs/views_1_2.txt`) |
+| `make views` | the hand-off views of both revisions into `build/views/` (GDS, abstract LEF, late and early Liberty models for each corner and mode, SPEF at three corners, netlists, SDC by mode) |
+| `make views-compare` | times each revision's models beside its flat netlist, SPEF and sign-off's constraints at every corner, in both modes and at four points, port by port (`runs/views_compare.txt` from `make views-compare-record`); `make views-compare-selftest` gives it six bad inputs |
+| `make views-readback` | reads the LEF, Liberty, SPEF and SDC back against the final DEF, pin order table, netlist and sign-off's constraints; `make views-readback-selftest` plants a fault in each part |
+| `make views-manifest` | lists every view file with its size and MD5 sum (`runs/views_1_3.txt`) |
 | `make macro-outputs` | the own check of every SRAM output pin's capacitance on the placed and final databases (part of `make own-checks`) |
 | `make unit-picture` | the layout picture by unit, `runs/final_units.png`, from the 128 MHz database |
 | `make correlate` | times both revisions on the flow's own extraction, one corner a session, for comparison with sign-off (after the own checks) |
