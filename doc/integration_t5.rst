@@ -8,7 +8,8 @@ takes the same place between the channelizer and the beamformer. Its outline, it
 coefficient packet and its clock arrivals differ, so it carries its own cell name in
 every view and cannot be placed where the chip expects ``bhs_slice``. What the
 ``bhs_slice`` integration notes say holds for the derivative unless it is given here.
-Both revisions are signed off, and the figures come from release 1.2 (run release_1_2).
+Both revisions are signed off, and the figures come from release 1.3 (run release_1_3),
+which built the databases of release 1.2 again byte for byte.
 
 
 Outline and pins
@@ -162,7 +163,7 @@ pins, and the SDC of the ``func`` and ``shift`` modes. ``runs/views_1_3.txt`` li
 file with its size and MD5 sum.
 
 The models are built, read and bounded as those of the four-tap block
-(``doc/integration.rst``, section Timing models, with the instance's cell name
+(``bhs_slice`` integration notes, section Timing models, with the instance's cell name
 ``bhs_slice_t5``). The late model is read with ``read_liberty -max`` and the early one
 with ``-min`` for each corner, the chip's cell-delay derate of the block's instance is set
 to 1.0, since the arcs hold the block's own variation, and the chip applies the reset

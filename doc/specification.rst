@@ -1186,7 +1186,8 @@ Signed-off revisions
 
 Release 1.2 (run release_1_2) built both revisions from a clean checkout. Each passed
 every check of sign-off with the release bars on its own figures, and the project's own
-checks.
+checks. Release 1.3 (run release_1_3) built both again byte for byte, with the same
+verdicts and figures.
 
 .. list-table::
    :header-rows: 1
@@ -1308,7 +1309,7 @@ The models leave out the block's internal paths, the clock reconvergence between
 chip's clock tree and the block's, the clock uncertainty (the chip applies its own), and
 power. A bound that ends at a pin without a timing arc onwards has no capture clock and
 no arc (each reset at the bypass multiplexer that ``func`` mode turns off, and
-``rst_sample_n`` at ten antenna diodes in ``shift`` mode).
+``rst_sample_n`` at ten antenna diodes in ``shift`` mode, eleven in the derivative).
 
 Comparison and read-back
 ------------------------

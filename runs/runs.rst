@@ -264,6 +264,42 @@ macros and the tie cells.
      - 0 (router and kit deck)
      - 1944992
      - 50449
+   * - release_1_3, ``bhs_slice``
+     - GDS, SIGNOFF PASS with --release; own checks pass; databases of release 1.2
+     - 0.158
+     - 0.000
+     - 0.018
+     - 0
+     - 0 (router and kit deck)
+     - 1758393
+     - 43567
+   * - release_1_3, ``bhs_slice_133``
+     - ECO round 1, GDS, SIGNOFF PASS with --release; own checks pass
+     - 0.016
+     - 0.000
+     - 0.026
+     - 0
+     - 0 (router and kit deck)
+     - 1758856
+     - 43581
+   * - release_1_3, ``bhs_slice_t5``
+     - GDS, SIGNOFF PASS with --release; own checks pass; databases of release 1.2
+     - 0.131
+     - 0.000
+     - 0.055
+     - 0
+     - 0 (router and kit deck)
+     - 1944823
+     - 50439
+   * - release_1_3, ``bhs_slice_t5_133``
+     - ECO round 1, GDS, SIGNOFF PASS with --release; own checks pass
+     - 0.088
+     - 0.000
+     - 0.062
+     - 0
+     - 0 (router and kit deck)
+     - 1944992
+     - 50449
 
 The records are ``synth_01.rst`` (cell count against TAPS), ``place_01.rst``,
 ``place_02.rst``, ``place_03.rst``, ``full_01.rst``, ``cts_02.rst`` (tree changes judged
@@ -283,8 +319,11 @@ survivor 93 in both builds), and for the five-tap derivative
 full pass of both revisions), ``t5_close_01.rst`` (the closure changes, the routed trial of
 the derivative's own tree and two attempts stopped short of sign-off) and
 ``release_1_2.rst`` (all four revisions from a clean checkout with the release bars, run
-on commit 9b69156 and, with the derivative's figures recorded, on commit 856ee0b), and
-for the hand-off views ``views_compare.rst`` (timing models against the flat netlists).
+on commit 9b69156 and, with the derivative's figures recorded, on commit 856ee0b),
+``release_1_3.rst`` (all four revisions again from a clean checkout, byte for byte, with
+the new timing models, their comparison and read-back), and for the hand-off views
+``views_compare.rst`` (timing models against the flat netlists), ``views_1_2.txt`` and
+``views_1_3.txt`` (the views of each release with their sizes and MD5 sums).
 The t5_tree_01 row holds the flow's own figures on global-route parasitics after
 detailed routing. The rows of the full runs hold sign-off's figures of the extracted layout (slow corner setup, worst hold of any
 corner), and their cell count is sign-off's placed cells (no fill or tap cells).

@@ -103,8 +103,19 @@ the picosecond, so each row gives both.
 The differences run from -0.004 ns (``tref_epoch`` setup in ``bhs_slice`` 128, slow
 corner, low point) to +0.006 ns. What is left comes from the table's interpolation and
 from the model side, where each input's net is a lumped pin capacitance at the driver.
-These figures are those of the trial on commit 0ccd45f, with the views of the release
-1.2 databases in the working build.
+In all, 283,872 figures were compared. These figures are those of run release_1_3 on
+commit 8da0060: ``make views-compare-record`` in the release run's clone, on the views
+that ``make views`` built there from the release databases, took 1,397 s for both
+blocks side by side (393 to 488 s a case, four cases at a time on each block's eight
+cores). The trial on commit 0ccd45f, on the same databases in the working build, gave
+the same largest difference in every row.
+
+``make views-compare-selftest`` in the same clone ran the comparison on its six bad
+inputs, on ``bhs_slice`` 128 at the slow corner, and rejected each of them (585 s):
+a model with one output's late arcs 50 ps later, models without one pin, a table line
+of an unknown form, a view folder without its SPEF, a model whose early arcs at one
+output are its late ones, and models written without the block's variation. It was not
+run on the derivative's views, which the same scripts write.
 
 Release 1.2 models
 ------------------
@@ -163,7 +174,7 @@ What was not compared
 untimed there, on both sides. A bound that ends at a pin without a timing arc onwards has
 no capture clock and no arc in the models, so it is listed in the summary and not
 compared: each reset at the bypass multiplexer in ``func`` mode, and ``rst_sample_n`` at
-ten antenna diodes in ``shift`` mode. The models' tables were compared at the points
+ten antenna diodes (eleven in ``bhs_slice_t5``) in ``shift`` mode. The models' tables were compared at the points
 above, and the clock's transition at the constraints' driver alone. The comparison
 self-test (``make views-compare-selftest``) and the read-back (``make views-readback`` and
 its self-test) are recorded in ``runs/release_1_3.rst``.

@@ -34,11 +34,12 @@ This is release 1.3. It holds the four-tap block `bhs_slice` at 128 MHz and its 
 revision `bhs_slice_133`, and the five-tap derivative `bhs_slice_t5` with its 133 MHz
 revision `bhs_slice_t5_133`, with the databases of release 1.2 and new timing models.
 Each revision's models, a late and an early one for each corner and mode, give the flat
-netlist's timing at every port within 0.006 ns across their tables in a trial on the
-release 1.2 databases (commit 0ccd45f, `runs/views_compare.rst`). The sign-off figures
-are those of release 1.2, commit 856ee0b, whose run gave SIGNOFF PASS for all four
-revisions (`runs/release_1_2.rst`); release 1.3 builds the same databases again from a
-clean checkout.
+netlist's timing at every port within 0.006 ns across their tables
+(`runs/views_compare.rst`). All figures come from run release_1_3 on commit 8da0060, a
+clean `make signoff SIGNOFF_FLAGS=--release` in a fresh clone that gave SIGNOFF PASS for
+all four revisions and built every database of release 1.2 again byte for byte, followed
+by the views, their comparison and their read-back in the same clone
+(`runs/release_1_3.rst`).
 
 ## Targets and results
 
@@ -62,15 +63,17 @@ clean checkout.
 | sign-off | SIGNOFF PASS with --release | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 | timing models against the flat netlist, 3 corners, 2 modes | within 20 ps at every port | 0.006 ns | 0.006 ns | 0.006 ns | 0.006 ns |
 
-The figures come from run release_1_2 on commit 856ee0b: sign-off's reports for slack,
+The figures come from run release_1_3 on commit 8da0060: sign-off's reports for slack,
 outline, cells, throughput, latency, power, drop, DRC and LVS, and the project's own
 checks for clock insertion and skew, SRAM output capacitance, utilization and the
-instance count. The timing models' row is the largest difference of the trial
-comparison on commit 0ccd45f, over three corners, two modes and four points. The
-four-tap figures equal those of release 1.1, and `runs/signoff.csv` holds them from run
-kitlib_01 and the derivative's from the first release 1.2 run's databases. This is a single flat level,
-so flat timing is sign-off's own timing. DRC does not check density, which is left to the
-chip.
+instance count, all equal to those of release 1.2. The timing models' row is the
+largest difference of that run's comparison, over three corners, two modes and four
+points. `runs/signoff.csv` holds the four-tap figures from run kitlib_01 and the
+derivative's from the first release 1.2 run's databases, and the release run's
+`record` check found every figure equal to them. The derivative's extra DRC rules were
+run on the release 1.2 databases (`runs/release_1_2.rst`), whose MD5 sums this release
+repeats. This is a single flat level, so flat timing is sign-off's own timing. DRC does
+not check density, which is left to the chip.
 
 ## What is closed and what is open
 
