@@ -316,3 +316,11 @@ The kit's extra DRC rules, which a release leaves out on a design of over 10,000
 byte for byte the databases of this run). The comparison's self-test on the derivative's
 views. The views of release 1.2 against those of release 1.3 beyond their MD5 sums.
 
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a fresh clone of commit ddfe112, which holds this record but for this
+paragraph, with ``CI=true`` and an empty ``HOME``, passed in 500 s: sign-off of the
+sources and both testbench periods for both blocks, and both blocks' flows through
+placement with their constraint, floorplan, pin-order and early sign-off checks.
