@@ -6,7 +6,8 @@ Each fault that the reviews of the plan showed with a worked case is listed belo
 with its severity, the fix now in the specification (or the reason for none) and
 the test or run that covers it. Rows S1 to S6 come from the second review, and
 their fixes replaced parts of the first. Rows D1 to D4 come from the review of the
-five-tap derivative ``bhs_slice_t5``.
+five-tap derivative ``bhs_slice_t5``, and rows P1 to P4 from the review of the
+power recovery (section Ingress and router clock gates of the specification).
 
 .. list-table::
    :header-rows: 1
@@ -278,3 +279,57 @@ five-tap derivative ``bhs_slice_t5``.
      - five-tap testbench (four-tap packet, bad-packet count and length field),
        cell names in the netlist, database, GDS and views (t5_full_01,
        release_1_2)
+   * - P1
+     - A boundary at edge 100 puts path 0 on sub-channel 5 (L = 32), and the
+       next entry moves it to 9. The prefetch loads at 101, the read data is
+       registered at 103 and the staged route takes 9 at 104. A gate opened
+       from the staged route alone closes sub-channel 5 from 105, so the
+       samples captured at 105 to 131 leave as copies of the word of 104. An
+       epoch restart fails the same way, since the staged entry is replaced at
+       E + 4 while the cut dwell runs to E + 31.
+     - serious
+     - Sub-channel k loads while k is in the route register or in the staged
+       route, and the router's quarter registers follow the route register.
+     - testbench run +test=gating (32-cycle dwells that move every path at each
+       boundary, an epoch inside such a dwell); every existing run fails when
+       the route register is left out of the enable
+   * - P2
+     - A gate in front of each sub-channel's leaves adds 0.22 to 0.27 ns to
+       every ingress register. The base reads 2.933 ns latest and 0.576 ns
+       skew, so its earliest sink is at 2.357 ns and no sink may arrive after
+       2.957 ns. Any ingress register later than 2.69 ns breaks the skew cap,
+       the four-tap tree script has no handling of late gates (only the
+       derivative's has it), and the 133 MHz ECO would have no room left to
+       resize clock cells.
+     - serious
+     - Gates tap the tree above the last branch levels and replace shared
+       stages, with the gate's clock pin reached by about 2.4 ns. The late-gate
+       handling moves into the four-tap tree script. The west column's
+       arrivals are read first, a routed trial is measured at every sink
+       before closure, and the port registers' mean arrival stays within 50 ps
+       of release 1.3's.
+     - clock check on the routed trial and on the final layouts of every
+       revision, with the port registers' arrival table
+   * - P3
+     - The five-tap rules keep every four-tap file, setting and case as
+       released and compare the four-tap MD5 sums with release 1.1, so the
+       first build after this change fails its own rule, and the tree-script
+       change of P2 is forbidden by it.
+     - serious
+     - Release 1.4 supersedes that rule. Its closing run is the new MD5
+       reference, and the release record lists the four-tap files that
+       changed.
+     - release 1.4 record: MD5 of every database against the closing run
+   * - P4
+     - After a sample reset the staged route is 0 on all four paths with no
+       plan active, so a decode without the plan state keeps sub-channel 0
+       open until a swap. The router's quarter and index decode maps routes 26
+       to 31 to quarter 3, index 0 to 5, so a gate decode that reuses it opens
+       sub-channels 18 to 23 for a none route. The outputs stay correct, so
+       only the power figure shows it.
+     - minor
+     - An enable counts a route only when it is below 24 and a plan is active.
+       The router asserts that an open ingress gate has an active plan and a
+       route to its sub-channel.
+     - router assertion in every testbench run (seen to fail when a gate is
+       forced open); power breakdown by unit after the change

@@ -219,6 +219,73 @@ route. The route and bank registers take the new dwell's values at boundary edge
 B, so the sample captured at edge B is the first of the new dwell. At edge 2 that
 sample is marked in all four paths, with the dwell's bank id.
 
+Ingress and router clock gates
+------------------------------
+
+A path uses one of the 24 sub-channels in a dwell, so the ingress registers and
+the router's quarter registers load only where a path will read them. Each
+sub-channel's 20 ingress bits sit behind a clock gate of their own, and so does
+each path's quarter register in each of the four quarters (24 and 16 gates). The
+valid register and the router's select, marker and bank registers load in every
+cycle as before. A closed register keeps its old word, which no path reads, so
+the function at the ports is unchanged cycle for cycle.
+
+Sub-channel k loads at an edge when, before that edge, a plan is active and k is
+the route of at least one path in the router's route register or in the dwell
+unit's staged next route. A route counts only when it is below 24. The router's
+quarter register of path p and quarter q loads when, before the edge, the route
+register of path p holds a route below 24 that lies in quarter q. The enables
+come from registers only, and ``ch_valid`` takes no part in them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Event
+     - Ingress enables
+   * - entry staged at B + 4 (prefetch)
+     - The next dwell's sub-channels load from B + 5, which is 27 edges before
+       the next boundary at the shortest dwell. The staged route is kept until
+       the prefetch after the next boundary replaces it.
+   * - boundary B
+     - The sample captured at B is the first of the new dwell and is read at
+       B + 1 with the new route. The old dwell's sub-channels load for the last
+       time at B, one edge more than needed, and close from B + 1 unless a path
+       of the new dwell or the staged entry still uses them.
+   * - epoch restart at E
+     - Entry 0 is staged at E + 4 and its sub-channels load from E + 5. The cut
+       dwell keeps its route register, so its sub-channels load through
+       E + 32, and entry 0 starts at E + 32. A prefetch that completes just
+       after E stages its own entry until E + 4 and opens that entry's
+       sub-channels meanwhile.
+   * - first swap
+     - The plan becomes active at E + 1, and entry 0 opens its sub-channels
+       from E + 5 as for a restart.
+   * - last entry
+     - No prefetch follows, so the staged route equals the running route and
+       its sub-channels load until the next epoch.
+   * - none route (24 to 31)
+     - Opens nothing, in the route register and in the staged route alike.
+   * - sample reset
+     - The plan is inactive, the route register holds the none route and the
+       staged route is 0, so every ingress gate is closed and the registers hold
+       zero until a swap.
+   * - ``ch_valid`` low
+     - No effect on the enables. The registers load whatever the pins carry,
+       and the router zeroes the sample of an invalid word as before.
+
+The quarter registers change with the route register itself. At boundary B the
+new route's quarter register loads from B + 1, which is the first edge that
+reads the new dwell's samples, and a path on the none route loads none of its
+four. Stage 2 selects the quarter register of the route that stage 1 used, so a
+closed quarter register is never selected.
+
+The router asserts in simulation that an open ingress gate has an active plan
+and a route to its sub-channel in the route register or the staged route (the
+testbench fails on the assertion), so a none route or an inactive plan opens no
+gate. The gates' ``SCE`` pin is ``scan_en``, so every gate passes the clock in
+shift, and capture follows the enables.
+
 Delay line
 ----------
 
@@ -512,7 +579,10 @@ Clock gates are ``bhs_clock_gate`` instances, which wrap ``sg13g2_slgcp_1`` with
 ``GATE`` as the enable, ``SCE`` driven by ``scan_en``, ``CLK`` and ``GCLK``. They sit
 on register groups that load rarely: the active coefficient registers, the
 boundary-queue entries, the staging descriptors and staged coefficient sets, and
-the configuration holding registers. The kit's cells are used only inside the
+the configuration holding registers. The ingress registers and the router's
+quarter registers have a gate for each sub-channel and for each path and
+quarter, which open only for the routes in use (section Ingress and router clock
+gates). The kit's cells are used only inside the
 wrappers.
 
 Scan controls
@@ -1360,7 +1430,16 @@ only from edge q + 1 of the first sample reset. The rules it needs are these.
 * The RTL asserts that the boundary queue holds at most 9 entries, that the
   delay-line port addresses differ whenever both ports are enabled, and that a
   configuration write and a fetch do not load a coefficient macro input register
-  in the same cycle. A failed assertion fails the run.
+  in the same cycle, and that an open ingress gate has an active plan and a route
+  to its sub-channel. A failed assertion fails the run.
+* The run ``gating`` exercises the ingress and router gates with a different
+  value on every sub-channel in every cycle: 32-cycle dwells that move every path
+  to a sub-channel and quarter that was closed through the dwell before, epochs
+  at offsets 0, 1, 16 and 31 of such a dwell, four paths on one sub-channel, none
+  routes between routed dwells, ``ch_valid`` low before, at and after boundaries,
+  and a sample reset in a dwell followed by a new plan. A gate that closes early
+  shows as a wrong sample at the east pins. A gate that opens when it need not
+  changes no port and is caught only by the assertion above.
 
 The port-level timing that the model follows is given in the interface
 specification, section Timing at the ports, and the outcomes of requests that meet

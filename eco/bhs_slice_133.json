@@ -65,7 +65,8 @@
       "+test=filter",
       "+test=config",
       "+test=resets",
-      "+test=random"
+      "+test=random",
+      "+test=gating"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1275,6 +1275,189 @@ def build_random(period_fs, filter_taps, sum_stage):
     return builder
 
 
+def rotating_routes(index):
+    # path p takes quarter (p + index) mod 4 and each quarter steps through its six sub-channels,
+    # so any six dwells in a row use every sub-channel once
+    routes = []
+    for path in range(PATHS):
+        quarter = (path + index) % 4
+        routes.append(6 * quarter + (index + quarter) % 6)
+    return routes
+
+
+def running_routes(superframe, edge):
+    # sub-channels held at edge by the route register or by the entry staged behind it
+    first, plan = superframe
+    if edge < first:
+        raise CaseError(f"edge {edge} comes before the superframe starts at edge {first}")
+    start_edge = first
+    for index, item in enumerate(plan):
+        if item.last or edge < start_edge + item.length:
+            break
+        start_edge += item.length
+    busy = set(item.routes)
+    if not item.last:
+        busy |= set(plan[index + 1].routes)
+    return {route for route in busy if route < CHANNELS}
+
+
+def first_shift(busy, later=(), span=1):
+    # the first span dwells of a superframe avoid the sub-channels still open from the cut dwell,
+    # and its first dwell avoids those of the later ones
+    for shift in range(12):
+        used = set()
+        for index in range(span):
+            used |= set(rotating_routes(shift + index))
+        if not (set(busy) & used or set(later) & set(rotating_routes(shift))):
+            return shift
+    raise CaseError(f"no first dwell avoids sub-channels {sorted(set(busy) | set(later))}")
+
+
+def epoch_ahead(builder, cycles):
+    index = builder.epoch_edge(builder.cycle + cycles)
+    while builder.last_epoch is not None and index - builder.last_epoch < 8 or not builder.good_ref_edge(index):
+        index += 1
+    return index, builder.event_edge(index)
+
+
+def swap_on(builder, plan, time_code, index):
+    load(builder, plan)
+    builder.swap(time_code)
+    builder.drain()
+    event = builder.event_edge(index)
+    if builder.cycle > event - 2:
+        raise CaseError(f"{builder.name}: the swap for the epoch at edge {event} is armed too late")
+    builder.epoch(time_code, index=index)
+    return event
+
+
+def expect_boundaries(builder, expected):
+    found = [(edge, index) for edge, kind, index in builder.model.trace
+             if kind == "boundary" and expected[0][0] <= edge <= expected[-1][0]]
+    if found != expected:
+        raise CaseError(f"{builder.name}: boundaries {found}, where the case needs {expected}")
+
+
+def moving_plan(rng, shift, count, bank_base, first_length=32):
+    return [entry(length=first_length if index == 0 else 32, bank=bank_base + index,
+                  routes=rotating_routes(shift + index), delays=[rng.choice((0, 0, 1, 2, 5)) for _ in range(PATHS)],
+                  last=index == count - 1) for index in range(count)]
+
+
+def epoch_in_short_dwell(builder, superframe, offset, time_code, bank_base):
+    # the plan's entry 0 is sized so that the second epoch falls at offset in entry 2, which
+    # then runs on its own routes to E + 31 while entry 0 is staged again at E + 4
+    swap_index, swap_event = epoch_ahead(builder, 60)
+    first = swap_event + 32
+    cut_index = swap_index + 8
+    while not builder.good_ref_edge(cut_index) or builder.event_edge(cut_index) - offset - 32 - first < 32:
+        cut_index += 1
+    cut_event = builder.event_edge(cut_index)
+    shift = first_shift(running_routes(superframe, swap_event), span=3)
+    plan = moving_plan(builder.random, shift, 4, bank_base, cut_event - offset - 32 - first)
+    swap_on(builder, plan, time_code, swap_index)
+    builder.epoch(time_code + 1, index=cut_index)
+    restart = cut_event + 32
+    builder.run_until(restart + plan[0].length + 48)
+    expect_boundaries(builder, [(first, 0), (first + plan[0].length, 1), (cut_event - offset, 2), (restart, 0),
+                                (restart + plan[0].length, 1)])
+    return restart, plan
+
+
+def build_gating(period_fs, filter_taps, sum_stage):
+    builder = CaseBuilder("gating", period_fs, 909, filter_taps, sum_stage)
+    rng = builder.random
+    builder.case("reset_release")
+    start(builder)
+    load(builder, [], [(path, 0, builder.unity) for path in range(PATHS)])
+
+    # a reset clears the staged routes to 0, so the first dwell after a reset keeps off sub-channel 0,
+    # where a gate left open without a plan would hide one that opens late
+    builder.case("dwells_of_32_move_every_path_to_an_idle_sub_channel")
+    plan = moving_plan(rng, first_shift({0}), 13, 0x10)
+    load(builder, plan)
+    builder.swap(0x6A00_0000_0100)
+    builder.drain()
+    index, event = builder.epoch(0x6A00_0000_0100)
+    first = event + 32
+    builder.run_until(first + 12 * 32 + 40)
+    expect_boundaries(builder, [(first + 32 * number, number) for number in range(13)])
+    superframe = (first, plan)
+
+    for number, offset in enumerate((0, 1, 16, 31)):
+        builder.case(f"epoch_at_offset_{offset}_of_a_dwell_of_32")
+        superframe = epoch_in_short_dwell(builder, superframe, offset, 0x6A00_0000_0200 + 0x10 * number,
+                                          0x20 + 0x08 * number)
+
+    builder.case("four_paths_on_one_sub_channel_then_split")
+    index, event = epoch_ahead(builder, 60)
+    shared = [
+        entry(length=32, bank=0x41, routes=(9, 9, 9, 9), delays=(0, 0, 0, 0)),
+        entry(length=32, bank=0x42, routes=(3, 16, 20, 10), delays=(0, 1, 2, 3)),
+        entry(length=32, bank=0x43, routes=(16, 16, 16, 16), delays=(1, 1, 0, 4)),
+        entry(length=32, bank=0x44, routes=(5, 16, 23, 7), delays=(0, 2, 0, 0)),
+        entry(length=32, bank=0x45, routes=(12, 12, 12, 12), delays=(2, 0, 1, 0), last=True),
+    ]
+    shift = first_shift(running_routes(superframe, event), shared[0].routes + shared[1].routes)
+    plan = [entry(length=32, bank=0x40, routes=rotating_routes(shift), delays=(3, 0, 1, 0))] + shared
+    event = swap_on(builder, plan, 0x6A00_0000_0300, index)
+    first = event + 32
+    builder.run_until(first + 5 * 32 + 40)
+    expect_boundaries(builder, [(first + 32 * number, number) for number in range(6)])
+    superframe = (first, plan)
+
+    builder.case("none_routes_between_routed_dwells")
+    index, event = epoch_ahead(builder, 60)
+    unrouted = [
+        entry(length=32, bank=0x51, routes=(24, 2, 31, 14), delays=(0, 1, 0, 2)),
+        entry(length=32, bank=0x52, routes=(11, 31, 19, 24), delays=(0, 0, 3, 1)),
+        entry(length=32, bank=0x53, routes=(31, 6, 24, 21), delays=(2, 0, 0, 0)),
+        entry(length=32, bank=0x54, routes=(17, 24, 4, 31), delays=(0, 5, 1, 0)),
+        entry(length=32, bank=0x55, routes=(24, 31, 24, 31), delays=(1, 0, 0, 2), last=True),
+    ]
+    shift = first_shift(running_routes(superframe, event), unrouted[0].routes + unrouted[1].routes)
+    plan = [entry(length=32, bank=0x50, routes=rotating_routes(shift), delays=(0, 2, 0, 1))] + unrouted
+    event = swap_on(builder, plan, 0x6A00_0000_0400, index)
+    first = event + 32
+    builder.run_until(first + 5 * 32 + 40)
+    expect_boundaries(builder, [(first + 32 * number, number) for number in range(6)])
+    superframe = (first, plan)
+
+    builder.case("ch_valid_low_before_at_and_after_boundaries")
+    index, event = epoch_ahead(builder, 60)
+    plan = moving_plan(rng, first_shift(running_routes(superframe, event), span=3), 6, 0x60)
+    first = event + 32
+
+    # before B1, at B2, after B3 and across B4
+    low = set()
+    for start_offset, end_offset, boundary in ((-3, -1, 1), (0, 1, 2), (1, 3, 3), (-2, 2, 4)):
+        low |= set(range(first + 32 * boundary + start_offset, first + 32 * boundary + end_offset + 1))
+    builder.ch_valid = lambda cycle: 0 if cycle in low else 1
+    swap_on(builder, plan, 0x6A00_0000_0500, index)
+    builder.run_until(first + 5 * 32 + 40)
+    expect_boundaries(builder, [(first + 32 * number, number) for number in range(6)])
+    builder.ch_valid = 1
+    superframe = (first, plan)
+
+    builder.case("sample_reset_in_a_dwell_then_a_new_plan")
+    index, event = epoch_ahead(builder, 50)
+    plan = moving_plan(rng, first_shift(running_routes(superframe, event), span=3), 6, 0x70)
+    event = swap_on(builder, plan, 0x6A00_0000_0600, index)
+    first = event + 32
+    builder.run_until(first + 2 * 32 + 14)
+    busy = running_routes((first, plan), builder.cycle + 2)
+    time = builder.reset_sample()
+    builder.run_until(builder.sample_reset_end(time))
+    index, event = epoch_ahead(builder, 50)
+    plan = moving_plan(rng, first_shift(busy | {0}), 4, 0x78)
+    event = swap_on(builder, plan, 0x6A00_0000_0700, index)
+    first = event + 32
+    builder.run_until(first + 2 * 32 + 40)
+    expect_boundaries(builder, [(first + 32 * number, number) for number in range(3)])
+    status_now(builder)
+    return builder
+
+
 def replay(path, filter_taps, sum_stage):
     with open(path) as handle:
         lines = handle.read().splitlines()
@@ -1343,6 +1526,7 @@ RUNS = {
     "config": build_config,
     "resets": build_resets,
     "random": build_random,
+    "gating": build_gating,
 }
 
 

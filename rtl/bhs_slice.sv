@@ -42,6 +42,7 @@ module bhs_slice
 
   logic [479:0]        sample_data;
   logic                sample_valid;
+  logic [23:0]         channel_load;
   logic [3:0][29:0]    lane_word;
 
   logic                route_load;
@@ -111,8 +112,10 @@ module bhs_slice
   bhs_ingress ingress (
     .clk(clk_sample),
     .rst_n(sample_reset_n),
+    .test_en(scan_en),
     .ch_data(ch_data),
     .ch_valid(ch_valid),
+    .channel_load(channel_load),
     .sample_data(sample_data),
     .sample_valid(sample_valid)
   );
@@ -120,11 +123,14 @@ module bhs_slice
   bhs_router router (
     .clk(clk_sample),
     .rst_n(sample_reset_n),
+    .test_en(scan_en),
+    .plan_active(plan_active),
     .sample_data(sample_data),
     .sample_valid(sample_valid),
     .route_load(route_load),
     .next_route(next_route),
     .next_bank(next_bank),
+    .channel_load(channel_load),
     .lane_word(lane_word)
   );
 
