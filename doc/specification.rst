@@ -796,6 +796,33 @@ leaves, and clock wires cannot cross the macro on Metal4, so each leaf wire went
 round it.
 
 
+The 40 ingress and router gates (section Ingress and router clock gates) are kept
+off the tree builder's gate tree. There, with their registers' insertion counted,
+they made the builder delay every register of the block by 0.3 ns to match them.
+Instead the tree is built as if those registers were ungated, with the gates taken
+off the clock net and their 800 registers put on it, so that the register tree keeps
+the shape and depth of release 1.3. The registers then go back behind their gates,
+and the tree buffers left without loads (137 in the trial) are removed, which takes
+out the shared leaf and branch stages of the west column. Each gate's 20 registers
+are shared among three leaf buffers (``sg13g2_buf_4``) at the centres of their
+clusters, and the gate stands at the centre of its leaves. The gates' clock pins get
+a tree of their own, built by halves like the rebuilt gated trees below (15
+``sg13g2_buf_16``), which keeps the gates within about 0.15 ns of each other. Its root
+is the tap. The tap's input moves to the branch net of the ungated tree, within
+2,000 um, whose arrival best matches the target less the measured delay from the tap
+to its registers, counting 0.2 ps per um of distance. The balance rounds move the tap
+again while its latest gate is late by more than one balance buffer (0.12 ns) or early
+by more than two, and otherwise give each early gate as many balance buffers as it is
+early. The target for these registers is the register mean less 0.04 ns, which is
+where the ingress and router registers of release 1.3 arrived, so the port registers
+keep the mean arrival that the neighbours balance to.
+
+Three more gated trees are rebuilt as binary trees that halve their registers at the
+median of their longer side, with a buffer at the centre of each part: the dwell
+unit's plan read-data registers, which feed all four lanes and once had a leaf hung
+1,400 um from its parent, and the four delay-line queue trees, whose spread of 0.42 ns
+set both ends of the block's skew. The derivative does the same for its plan store.
+
 Power grid
 ==========
 

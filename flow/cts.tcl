@@ -127,10 +127,40 @@ dict for {macro iterms} $macro_clock_pins {
   }
 }
 
+# ingress and router gates off the hub net, their registers on it
+# on the tree builder's gate tree, with their registers' insertion counted, they had every
+# register delayed by 0.3 ns to match; without their registers, the derivative's register tree
+# lost a level and took 26 more delay buffers to match the gate tree; so the tree is built
+# as if ungated, and the registers go back behind their gates once it is built
+set tapped_gates {}
+set tapped_registers {}
+set hub [$block findNet $hub_net]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  foreach pattern $tapped_gate_patterns {
+    if {[string match $pattern [$inst getName]]} {
+      lappend tapped_gates $inst
+      [$inst findITerm CLK] disconnect
+      foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          dict lappend tapped_registers $inst $iterm
+          $iterm disconnect
+          $iterm connect $hub
+        }
+      }
+      break
+    }
+  }
+}
+puts "cts: [llength $tapped_gates] gates taken off the hub net, [llength [concat {*}[dict values $tapped_registers]]] of their registers put on it"
+
 # leaf clusters of 8 keep every clock net within the kit's fanout limit
 # the trunk carries its own rule, so the tree builder applies none (ODB-0445 in repair otherwise)
 # the clock gates are the macro sinks, and small macro clusters keep far gates off one buffer
-clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers \
+set insertion [expr {$tree_gate_insertion ? {} : {-no_insertion_delay}}]
+clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers {*}$insertion \
   -sink_clustering_enable -sink_clustering_size $tree_cluster_size \
   -sink_clustering_max_diameter $tree_cluster_diameter -distance_between_buffers $tree_buffer_distance \
   -macro_clustering_size $tree_macro_cluster_size -macro_clustering_max_diameter $tree_macro_cluster_diameter \
@@ -546,6 +576,215 @@ foreach gate [$block getInsts] {
   incr reclustered
 }
 puts "cts: $reclustered gated trees clustered again"
+
+# gated trees built again by halves
+# a gated tree whose registers lie far apart can keep a leaf far from its parent after the
+# steps above: the dwell unit's read-data registers, spread over the lanes, had one leaf hung
+# 1,400 um from its parent and spread 0.62 ns, and the derivative's plan-store write-data
+# registers, one row 1,480 um long, spread 0.46 ns after routing; the delay-line queue trees
+# spread 0.42 ns and set both ends of the block's skew; a tree whose gate the settings name
+# is rebuilt as a binary tree that halves its registers at the median of their longer side,
+# with a buffer at the centre of each part
+proc gated_tree {net} {
+  set buffers {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lassign [gated_tree [[$inst findITerm X] getNet]] below_buffers below_sinks
+      lappend buffers $inst {*}$below_buffers
+      lappend sinks {*}$below_sinks
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return [list $buffers $sinks]
+}
+
+proc build_halves {net sinks name} {
+  global block tree_cluster_size tree_root_buffer
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  # a buffer and its net never share a name, or the extracted wire's nodes read as the buffer's pins
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tree_root_buffer] clock_half_buffer_$name]
+  $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block clock_half_$name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  if {[llength $sinks] <= $tree_cluster_size} {
+    foreach iterm $sinks {
+      $iterm connect $output
+    }
+    return 1
+  }
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set order [lsort -integer -index 1 [lmap iterm $sinks x $xs y $ys {list $iterm [expr {$index ? $y : $x}]}]]
+  set middle [expr {[llength $order] / 2}]
+  set count 1
+  incr count [build_halves $output [lmap item [lrange $order 0 [expr {$middle - 1}]] {lindex $item 0}] ${name}_0]
+  incr count [build_halves $output [lmap item [lrange $order $middle end] {lindex $item 0}] ${name}_1]
+  return $count
+}
+
+set rebuilt 0
+set rebuilt_gates {}
+foreach pattern $rebuilt_gated_trees {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [string match $pattern [$inst getName]]} {
+      lappend rebuilt_gates $inst
+      incr found
+    }
+  }
+  if {$found == 0} {
+    error "cts: no clock gate matches $pattern to rebuild"
+  }
+}
+foreach gate $rebuilt_gates {
+  set root [[$gate findITerm GCLK] getNet]
+  lassign [gated_tree $root] old_buffers gated_sinks
+  foreach iterm $gated_sinks {
+    $iterm disconnect
+  }
+  foreach buffer $old_buffers {
+    set output [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  set count [build_halves $root $gated_sinks $rebuilt]
+  puts "cts: [$gate getName] [llength $gated_sinks] registers, [llength $old_buffers] buffers replaced by $count built by halves"
+  incr rebuilt
+}
+detailed_placement
+
+# registers back behind their gates
+# a tree buffer left without loads goes, and so does its parent once it has none
+set emptied {}
+dict for {gate iterms} $tapped_registers {
+  set gated [[$gate findITerm GCLK] getNet]
+  foreach iterm $iterms {
+    lappend emptied [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $gated
+  }
+}
+set removed 0
+set emptied [lsort -unique $emptied]
+while {[llength $emptied] > 0} {
+  set parents {}
+  foreach net $emptied {
+    if {[llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] > 0} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![is_clock_buffer $driver] || [string match clock_trunk* [$driver getName]]} {
+      continue
+    }
+    lappend parents [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  set emptied [lsort -unique $parents]
+}
+puts "cts: registers put back behind their gates, $removed tree buffers left without loads removed"
+
+# ingress and router gates on the register tree
+# a gate's registers are shared out by place among leaf buffers of a cluster's size at most, and
+# the gate moves to the centre of its leaves, so that the gate and its leaf stand in for the
+# branch and leaf stages that its registers had
+set branch_nets {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_leaf_* [$inst getName]]} {
+    continue
+  }
+  if {![ungated [[$inst findITerm A] getNet]]} {
+    continue
+  }
+  set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set last_level [expr {[llength $loads] > 0}]
+  foreach iterm $loads {
+    if {![string match clkbuf_leaf_* [[$iterm getInst] getName]]} {
+      set last_level 0
+    }
+  }
+  if {$last_level} {
+    lappend branch_nets [list [[$inst findITerm A] getNet] {*}[$inst getLocation]]
+  }
+}
+if {[llength $tapped_gates] > 0 && [llength $branch_nets] == 0} {
+  error "cts: no last-level branch buffer to hang the ingress and router gates on"
+}
+
+set leaf_master [[ord::get_db] findMaster $gated_leaf_buffer]
+set gate_leaves 0
+foreach gate $tapped_gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  $gated setSigType CLOCK
+  set gate_sinks [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set points [lmap iterm $gate_sinks {[$iterm getInst] getLocation}]
+  set count [expr {([llength $gate_sinks] + $tree_cluster_size - 1) / $tree_cluster_size}]
+  set order [lsort -integer -index 0 $points]
+  set step [expr {[llength $order] / double($count)}]
+  set centres {}
+  for {set c 0} {$c < $count} {incr c} {
+    lappend centres [lindex $order [expr {int(($c + 0.5) * $step)}]]
+  }
+  lassign [cluster_sinks $points $centres $tree_cluster_size] owner centres
+  set leaf_nets {}
+  foreach centre $centres {
+    set leaf [odb::dbInst_create $block $leaf_master clock_gate_leaf_$gate_leaves]
+    $leaf setLocation [expr {int([lindex $centre 0])}] [expr {int([lindex $centre 1])}]
+    $leaf setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clock_gate_leaf_net_$gate_leaves]
+    $net setSigType CLOCK
+    [$leaf findITerm A] connect $gated
+    [$leaf findITerm X] connect $net
+    lappend leaf_nets $net
+    incr gate_leaves
+  }
+  foreach iterm $gate_sinks o $owner {
+    $iterm disconnect
+    $iterm connect [lindex $leaf_nets $o]
+  }
+  set x [expr {int([tcl::mathop::+ {*}[lmap centre $centres {lindex $centre 0}]] / [llength $centres])}]
+  set y [expr {int([tcl::mathop::+ {*}[lmap centre $centres {lindex $centre 1}]] / [llength $centres])}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+}
+
+# the gates' clock pins get a tree of their own, built by halves like the rebuilt gated trees
+# and balanced by its shape; its root buffer, the tap, starts on the branch net nearest the
+# gates' centre and is moved below; with a tap buffer for each gate or for each eight gates,
+# the long wires spread the gates by 0.4 to 0.9 ns
+set pins [lmap gate $tapped_gates {$gate findITerm CLK}]
+set x [expr {[tcl::mathop::+ {*}[lmap gate $tapped_gates {lindex [$gate getLocation] 0}]] / [llength $tapped_gates]}]
+set y [expr {[tcl::mathop::+ {*}[lmap gate $tapped_gates {lindex [$gate getLocation] 1}]] / [llength $tapped_gates]}]
+set best ""
+set distance Inf
+foreach candidate $branch_nets {
+  lassign $candidate branch bx by
+  if {abs($bx - $x) + abs($by - $y) < $distance} {
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    set best $branch
+  }
+}
+set count [build_halves $best $pins gates]
+set tap [$block findInst clock_half_buffer_gates]
+set tap_groups [dict create $tap $tapped_gates]
+puts "cts: [llength $tapped_gates] gates hung on the register tree with $gate_leaves leaf buffers and a tree of $count buffers"
+global_connect
 detailed_placement
 
 # clock arrivals, registers and macro clock pins apart
@@ -653,6 +892,82 @@ foreach inst [$block getInsts] {
     lappend sample_gates $inst
   }
 }
+# the tap moved to the tree net whose arrival suits it
+# the delay from the tap's input to the gated registers is measured where it hangs, and the
+# input moves to the ungated branch net within reach whose arrival is nearest the registers'
+# target less that delay; one step up the tree at a time left the far west gates 0.35 ns late,
+# and leaf nets are left out, since their small buffers were 0.9 ns slower over such a reach
+proc tree_taps {} {
+  global block gated_nets
+  set taps {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![is_clock_buffer $inst] || ![string match clkbuf_* $name]} {
+      continue
+    }
+    if {[string match clkbuf_leaf_* $name] || [[$inst findITerm A] getNet] eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net in $gated_nets || ![ungated $net]} {
+      continue
+    }
+    lappend taps [list $net [get_property [get_pins $name/X] arrival_max_rise] {*}[$inst getLocation]]
+  }
+  return $taps
+}
+
+proc best_tap {taps x y needed} {
+  global tap_reach tap_wire_delay tree_cluster_size
+  set best ""
+  set score Inf
+  foreach tap $taps {
+    lassign $tap net arrival bx by
+    set distance [ord::dbu_to_microns [expr {abs($bx - $x) + abs($by - $y)}]]
+    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+    if {$distance > $tap_reach || $loads >= $tree_cluster_size} {
+      continue
+    }
+    set error [expr {abs($arrival + $tap_wire_delay * $distance - $needed)}]
+    if {$error < $score} {
+      set score $error
+      set best [list $net $bx $by]
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no tree net within $tap_reach um of [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
+  }
+  return [list {*}$best $score]
+}
+
+proc move_tap {buffer net} {
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+}
+
+report_worst_slack -max -digits 3
+set arrivals [dict get [clock_arrivals [register_pins]] {clk_sample slow}]
+set ungated $arrivals
+foreach gate $sample_gates {
+  foreach name [branch_sinks [[$gate findITerm GCLK] getNet]] {
+    dict unset ungated $name
+  }
+}
+set tapped_target [expr {[mean_arrival $ungated [dict keys $ungated]] + $tapped_gate_offset}]
+set taps [tree_taps]
+set names {}
+foreach gate $tapped_gates {
+  lappend names {*}[branch_sinks [[$gate findITerm GCLK] getNet]]
+}
+set clock_arrival [get_property [get_pins [$tap getName]/A] arrival_max_rise]
+set needed [expr {$tapped_target - ([mean_arrival $arrivals $names] - $clock_arrival)}]
+lassign [$tap getLocation] x y
+lassign [best_tap [tree_taps] $x $y $needed] net bx by score
+move_tap $tap $net
+puts [format "cts: %s, %d registers, input wanted at %.3f ns, tap off by %.3f ns" [$tap getName] [llength $names] $needed $score]
+estimate_parasitics -placement
+
+set orphans {}
 for {set round 1} {$round <= $balance_rounds} {incr round} {
   # the arrivals are read from the timer, which this brings up to date
   report_worst_slack -max -digits 3
@@ -665,17 +980,76 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     }
   }
   set target [mean_arrival $ungated [dict keys $ungated]]
+  # late gates move first and early ones take a buffer after the timer has seen the moves,
+  # since insert_buffer stops on connections changed since the last update (EST-0104)
   set moves 0
+  set early {}
+  set offsets {}
   foreach gate $sample_gates {
-    set offset [expr {[mean_arrival $arrivals $sinks($gate)] - $target}]
+    set goal [expr {$gate in $tapped_gates ? $target + $tapped_gate_offset : $target}]
+    set offset [expr {[mean_arrival $arrivals $sinks($gate)] - $goal}]
+    puts [format "cts: round %d, %-45s %+.3f ns" $round [$gate getName] $offset]
+    if {$gate in $tapped_gates} {
+      dict set offsets $gate $offset
+      continue
+    }
     if {$offset < -$balance_step / 2} {
-      set location [$gate getLocation]
-      set location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+      dict set early $gate 1
+    } elseif {$offset > $balance_step / 2} {
+      # a late gate moves up the tree, to the input net of the buffer that drives it
+      set net [[$gate findITerm CLK] getNet]
+      set driver [net_driver $net]
+      if {$driver eq "" || ![is_clock_buffer $driver] || [string match clock_trunk* [$driver getName]]} {
+        continue
+      }
+      set parent [[$driver findITerm A] getNet]
+      set loads [llength [lmap iterm [$parent getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+      if {$loads >= $tree_cluster_size} {
+        continue
+      }
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect $parent
+      if {[llength [$net getITerms]] == 1} {
+        # the gate was the buffer's only load, so the buffer goes after the rounds
+        lappend orphans $driver
+      }
+      incr moves
+    }
+  }
+
+  # the tap moves while the latest of its gates is late by more than a balance buffer, or early
+  # by more than two, and the earlier gates then take as many balance buffers as they are early;
+  # gates hung straight on far branch nets had loaded them and come out later than through a tap
+  set taps [tree_taps]
+  dict for {buffer gates} $tap_groups {
+    set latest [tcl::mathfunc::max {*}[lmap gate $gates {dict get $offsets $gate}]]
+    if {$latest > $balance_step || $latest < -2 * $balance_step} {
+      set clock_arrival [get_property [get_pins [$buffer getName]/A] arrival_max_rise]
+      lassign [$buffer getLocation] x y
+      lassign [best_tap $taps $x $y [expr {$clock_arrival - $latest}]] net bx by score
+      if {$net ne [[$buffer findITerm A] getNet]} {
+        move_tap $buffer $net
+        incr moves
+        continue
+      }
+    }
+    foreach gate $gates {
+      set offset [dict get $offsets $gate]
+      if {$offset < -$balance_step / 2} {
+        dict set early $gate [expr {max(1, int(round(-$offset / $balance_step)))}]
+      }
+    }
+  }
+  estimate_parasitics -placement
+  dict for {gate count} $early {
+    set location [$gate getLocation]
+    set location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+    for {set added 0} {$added < $count} {incr added} {
       insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins [$gate getName]/CLK] -location $location \
         -buffer_name clock_balance -net_name clock_balance
       [[$gate findITerm CLK] getNet] setSigType CLOCK
-      incr moves
     }
+    incr moves
   }
   puts [format "cts: balance round %d, target %.3f ns, %d gates moved" $round $target $moves]
   if {$moves == 0} {
@@ -684,6 +1058,19 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
   detailed_placement
   estimate_parasitics -placement
 }
+# the resizer removes them, since the timer kept pins of cells destroyed here (ORD-2018 in
+# the repair below)
+set unloaded {}
+foreach buffer [lsort -unique $orphans] {
+  if {[llength [[[$buffer findITerm X] getNet] getITerms]] == 1} {
+    lappend unloaded [$buffer getName]
+  }
+}
+if {[llength $unloaded] > 0} {
+  remove_buffers {*}$unloaded
+}
+puts "cts: [llength $unloaded] buffers left without loads removed"
+estimate_parasitics -placement
 report_tree
 
 # tree cells

@@ -78,9 +78,25 @@ set tree_cluster_diameter 60
 set tree_buffer_distance 150
 set tree_macro_cluster_size 2
 set tree_macro_cluster_diameter 100
+# the tree builder matches the register tree to the gates' trees below it
+set tree_gate_insertion 1
 set balance_buffer sg13g2_buf_4
 set balance_step 0.12
-set balance_rounds 3
+set balance_rounds 7
+# gated trees whose gate matches here are built again by halves
+set rebuilt_gated_trees {dwell.plan_gate.gate lanes*.u_queue_gate.gate}
+# ingress and router gates hang on the register tree with leaves of their own
+set tapped_gate_patterns {ingress.* router.*}
+set gated_leaf_buffer sg13g2_buf_4
+# in release 1.3 the ingress and router registers arrived 0.04 ns ahead of the register mean
+# after the tree, and the port registers keep that mean, to which the neighbours balance; the
+# rounds leave these registers about 0.05 ns behind their goal, since their tap moves only
+# once its latest gate is a balance buffer late, so the goal is set 0.09 ns ahead
+set tapped_gate_offset -0.09
+# the root of their own tree looks for a tree net this far away, and counts its wire at
+# this rate
+set tap_reach 2000.0
+set tap_wire_delay 0.0002
 set hold_margin 0.1
 set hold_buffer_percent 20
 

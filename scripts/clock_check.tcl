@@ -185,6 +185,56 @@ if {$mode eq "func"} {
   set skew [expr {$high - $low}]
   puts [format "%s all sinks: insertion %.3f ns, skew %.3f ns, mean arrival %.3f ns" $label $high $skew $mean]
 
+  # port registers, to whose mean arrival the neighbours balance their trees
+  # they are the registers that an input port reaches or that reach an output port, through
+  # logic but through no other register, with resets and scan left out
+  set data_inputs [get_ports -quiet {ch_data* ch_valid cfg_data* cfg_valid cfg_last sts_ready tref_epoch tref_time*}]
+  set data_outputs [get_ports -quiet {bf_data* bf_valid* bf_flip* bf_bank* cfg_ready sts_data* sts_valid sts_last}]
+  if {[llength $data_inputs] == 0 || [llength $data_outputs] == 0} {
+    fail "no data ports found for the port registers"
+  }
+  set port_names {}
+  foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] {
+    dict set port_names [get_full_name [$pin instance]] 1
+  }
+  foreach pin [get_fanin -to $data_outputs -startpoints_only -flat] {
+    if {[$pin instance] ne "NULL"} {
+      dict set port_names [get_full_name [$pin instance]] 1
+    }
+  }
+  set port_registers {}
+  set west {}
+  foreach sink $registers {
+    set inst [file dirname [lindex $sink 0]]
+    if {[dict exists $port_names $inst]} {
+      lappend port_registers $sink
+    }
+    if {[string match ingress.* $inst] || [string match router.* $inst]} {
+      lappend west $sink
+    }
+  }
+  if {[llength $port_registers] == 0} {
+    fail "no port registers on clk_sample"
+  } else {
+    lassign [summary $port_registers] low high mean
+    puts [format "%s port registers: %d sinks, arrival min %.3f, max %.3f, mean %.3f ns, spread %.3f ns" \
+      $label [llength $port_registers] $low $high $mean [expr {$high - $low}]]
+  }
+  if {[llength $west] > 0} {
+    lassign [summary $west] low high mean
+    puts [format "%s ingress and router registers: %d sinks, arrival min %.3f, max %.3f, mean %.3f ns" \
+      $label [llength $west] $low $high $mean]
+  }
+
+  # every sink's arrival, on request
+  if {[info exists ::env(CLOCK_ARRIVALS)]} {
+    set out [open $::env(CLOCK_ARRIVALS) w]
+    foreach sink $sinks {
+      puts $out [format "%s %.4f" {*}$sink]
+    }
+    close $out
+  }
+
   set ordered [lsort -real -index 1 $sinks]
   foreach sink [lrange $ordered end-[expr {$shown - 1}] end] {
     puts [format "%s   latest   %.3f %s" $label [lindex $sink 1] [lindex $sink 0]]

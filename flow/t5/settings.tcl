@@ -14,6 +14,4 @@ set macro_output_buffer sg13g2_buf_4
 # a trunk stage of 200 um took 0.12 ns in a sg13g2_buf_16 with almost nothing of it in the
 # double-width wire, so the trunk steps 400 um and reaches the hub with three buffers for five
 set trunk_step 400.0
-set rebuilt_gated_trees {plan_store.data_gate.gate}
-# a late gate moves up one buffer a round, and the third round still moved four gates
-set balance_rounds 5
+set rebuilt_gated_trees {plan_store.data_gate.gate dwell.plan_gate.gate lanes*.u_queue_gate.gate}
