@@ -1076,17 +1076,21 @@ a patch on the released script, which make applies to a copy in ``build/t5/patch
 and the derivative runs in place of the released script. There are five. Placement
 repair buffers the coefficient macros' distant read-data pins (``flow/t5/repair.patch``,
 see Coefficient read data). The tree script hangs the SRAM clock pins only on leaves of
-the register tree (run t5_tree_01), rebuilds the plan store's write-data tree by halves
-and moves late clock gates up the tree (``flow/t5/cts.patch``, see Clock budget). The
+the register tree (run t5_tree_01, ``flow/t5/cts.patch``). Rebuilding gated trees by
+halves and moving late clock gates up the tree began in the derivative and are now in
+the four-tap tree script, which the derivative's settings point at its plan store (see
+Clock budget). The
 routed-database ECO of the flow and of the 133 MHz rounds looks cells and nets up
 through the timer, since the database does not find an escaped name, and reads the
 constraints again after each extraction, so that its port budgets count from the
 reference register that sign-off picks on extracted wires (``flow/t5/eco.patch``,
 ``eco/t5/common.patch``). The 133 MHz round reads slack, slew and capacitance on its own
 extraction after it reroutes and repairs what misses before it writes the database
-(``eco/t5/round_1.patch``). The four-tap
-stages hash exactly the inputs that they hashed at release 1.1, so a change made for the
-derivative rebuilds none of them. The derivative's test cases lie in
+(``eco/t5/round_1.patch``). Up to release 1.3 the four-tap stages hashed exactly the
+inputs of release 1.1, so that a change made for the derivative rebuilt none of them.
+The power recovery of release 1.4 changed the shared RTL, the four-tap tree script and
+its settings, so that rule no longer holds, and release 1.4's closing run is the
+reference for the MD5 sums of both blocks. The derivative's test cases lie in
 ``tests/cases/t5``.
 
 Synthesis maps the derivative's logic at 7.519 ns, the period that its frozen netlist

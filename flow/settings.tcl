@@ -89,10 +89,10 @@ set rebuilt_gated_trees {dwell.plan_gate.gate lanes*.u_queue_gate.gate}
 set tapped_gate_patterns {ingress.* router.*}
 set gated_leaf_buffer sg13g2_buf_4
 # in release 1.3 the ingress and router registers arrived 0.04 ns ahead of the register mean
-# after the tree, and the port registers keep that mean, to which the neighbours balance; the
-# rounds leave these registers about 0.05 ns behind their goal, since their tap moves only
-# once its latest gate is a balance buffer late, so the goal is set 0.09 ns ahead
-set tapped_gate_offset -0.09
+# after the tree, and the port registers keep that mean, to which the neighbours balance; a
+# goal 0.04 ns ahead left them 0.05 ns late and one 0.09 ns ahead 0.05 ns early, since their
+# tap moves only once its latest gate is a balance buffer late
+set tapped_gate_offset -0.065
 # the root of their own tree looks for a tree net this far away, and counts its wire at
 # this rate
 set tap_reach 2000.0
