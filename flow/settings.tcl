@@ -88,11 +88,12 @@ set rebuilt_gated_trees {dwell.plan_gate.gate lanes*.u_queue_gate.gate}
 # ingress and router gates hang on the register tree with leaves of their own
 set tapped_gate_patterns {ingress.* router.*}
 set gated_leaf_buffer sg13g2_buf_4
-# in release 1.3 the ingress and router registers arrived 0.04 ns ahead of the register mean
-# after the tree, and the port registers keep that mean, to which the neighbours balance; a
-# goal 0.04 ns ahead left them 0.05 ns late and one 0.09 ns ahead 0.05 ns early, since their
-# tap moves only once its latest gate is a balance buffer late
-set tapped_gate_offset -0.065
+# the goal of the ingress and router registers against the register mean at this stage, set
+# so that the port registers keep release 1.3's mean after routing, to which the neighbours
+# balance; routed, these registers came 0.19 ns earlier than estimated here, because the
+# estimate takes clock wires at 2.49 ohm/um and the tap's input wire, the block's longest at
+# about 2 mm, is routed on Metal4 at 0.63, while the other registers came 0.04 ns later
+set tapped_gate_offset 0.185
 # the root of their own tree looks for a tree net this far away, and counts its wire at
 # this rate
 set tap_reach 2000.0
