@@ -813,15 +813,40 @@ is the tap. The tap's input moves to the branch net of the ungated tree, within
 to its registers, counting 0.2 ps per um of distance. The balance rounds move the tap
 again while its latest gate is late by more than one balance buffer (0.12 ns) or early
 by more than two, and otherwise give each early gate as many balance buffers as it is
-early. The target for these registers is the register mean less 0.04 ns, which is
-where the ingress and router registers of release 1.3 arrived, so the port registers
-keep the mean arrival that the neighbours balance to.
+early. The port registers must keep the mean arrival of release 1.3, to which the
+neighbours balance, and 480 of the 863 of them are ingress registers. Their goal at
+the tree stage is therefore set 0.185 ns behind the register mean. The tree stage
+estimates clock wires at 2.49 ohm/um, while the router puts them on Metal4 at
+0.63 ohm/um, and the tap's input wire is the block's longest clock wire at about 2 mm.
+On the first routed trial these registers arrived 0.19 ns earlier than the tree stage
+had estimated and the rest 0.04 ns later, which broke the skew cap (0.741 ns, run
+power_02).
 
 Three more gated trees are rebuilt as binary trees that halve their registers at the
 median of their longer side, with a buffer at the centre of each part: the dwell
 unit's plan read-data registers, which feed all four lanes and once had a leaf hung
 1,400 um from its parent, and the four delay-line queue trees, whose spread of 0.42 ns
 set both ends of the block's skew. The derivative does the same for its plan store.
+
+Power
+=====
+
+Power is measured by sign-off on the workload run (``+test=workload``), in the ``func``
+mode at the typical corner, with the activity of a zero-delay simulation of the final
+netlist. Release 1.3 drew 76.12 mW at 128 MHz, 79.09 mW at 133 MHz, and 81.79 and
+84.96 mW in the derivative. In ``bhs_slice`` the clock tree and its gates took
+22.95 mW, the registers 22.80 mW, the SRAM macros 20.57 mW and the logic 9.81 mW (run
+power_01). The four delay-line macros are written and read in every cycle, so their
+20.39 mW is the function's own.
+
+The largest part that the function does not need was the ingress and router: 17.34 mW
+with their share of the clock tree, because their 800 data registers loaded in every
+cycle while each path reads one of the 24 sub-channels in a dwell. Release 1.4 gates
+them (section Ingress and router clock gates) and takes their part of the tree off the
+shared leaf and branch stages (section Clocking). The ungated leaf buffers were the next
+part (11.52 mW in 473 ``sg13g2_buf_16`` of 6.3 registers each). Smaller leaf buffers
+saved 6 mW of clock power on a trial tree but added 0.1 to 0.2 ns of skew, so the leaves
+stay as they were (run power_02).
 
 Power grid
 ==========

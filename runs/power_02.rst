@@ -101,8 +101,69 @@ What each row taught:
 The trial of row K set the gated registers' goal 0.04 ns ahead of the register mean.
 They came out 0.05 ns behind it (ingress and router mean 2.501 ns against 2.449 ns in
 release 1.3), because the root moves only once its latest gate is a balance buffer
-late, so the committed settings set the goal 0.09 ns ahead. The closing run measures
-the result.
+late. A goal 0.09 ns ahead left them 0.05 ns early, and 0.065 ns ahead gave, in the
+flow's own tree stage of commit 40c46f4, 0.264 ns of skew, insertion 2.615 ns and a
+port-register mean of 2.452 ns.
+
+Routed trial
+------------
+
+That tree was routed (``6_route.odb`` of commit 40c46f4, before the flow's ECO stage)
+and measured by ``scripts/clock_check.sh`` on its own extraction at every sink, the 16
+SRAM clock pins included::
+
+    clock_check: slow func: registers: 5992 sinks, arrival min 2.161, max 2.903, mean 2.472 ns, spread 0.741 ns
+    clock_check: slow func: SRAM clock pins: 16 of 16, arrival min 2.381, max 2.898, mean 2.657 ns, spread 0.516 ns
+    clock_check: slow func: port registers: 863 sinks, arrival min 2.161, max 2.700, mean 2.367 ns, spread 0.539 ns
+    clock_check: slow func: FAIL skew 0.741 ns over 0.600 ns
+
+The 800 gated registers arrived 0.18 to 0.21 ns earlier than the tree stage had
+estimated, group by group (2.162 to 2.354 ns), and the other 5,208 registers spread
+from 2.324 to 2.903 ns, 0.578 ns on their own and 0.04 ns later on average. The tree
+stage estimates clock wires at 2.49 ohm/um (the platform's ``set_wire_rc -clock``), and
+the router puts them on Metal4 at 0.63 ohm/um. The tap's input wire is the block's
+longest clock wire (about 2 mm), so its estimate was too slow, and every gated register
+behind it came early. The same run read the worst setup slack at +0.025 ns (slow) and
+hold at +0.050 ns (fast) after detailed routing, against -0.019 and +0.048 ns in release
+1.3 at the same stage.
+
+The goal of the gated registers was then set 0.185 ns behind the register mean at the
+tree stage (commit bb90de1), so that after routing their mean would meet the port
+registers' mean of release 1.3. That closing run's routed database (before the ECO
+stage) gave, by the same check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed, before the ECO stage
+     - skew, slow (ns)
+     - insertion, slow (ns)
+     - port registers' mean, slow / typical / fast (ns)
+     - tap input wire (um)
+   * - release 1.3 (final layout)
+     - 0.576
+     - 2.933
+     - 2.509 / 1.632 / 1.155
+     - no tap
+   * - commit 40c46f4, goal 0.065 ns ahead
+     - 0.741
+     - 2.903
+     - 2.367 / 1.532 / 1.073
+     - 979
+   * - commit bb90de1, goal 0.185 ns behind
+     - 0.573
+     - 2.885
+     - 2.608 / 1.690 / 1.186
+     - 441
+
+The skew is back under release 1.3's, but the port registers now come 0.099, 0.058 and
+0.031 ns late, over the 0.05 ns that the neighbours allow at the slow and typical
+corners. The correction did not carry over because the tree stage chose another tap: at
+441 um the tap's wire was estimated about right (the gated registers came 0.05 ns later
+than estimated, like the rest of the tree), while at 979 um it was estimated 0.19 ns too
+slow. An offset cannot stand for a wire whose length the rounds choose. The next trial
+keeps the goal 0.065 ns ahead and limits the tap to 600 um, where the estimate held; a
+tree stage that counts clock wires at the routed layer's resistance is the other way.
 
 Three runs crashed in the rounds: ``EST-0104`` when ``insert_buffer`` followed
 connections changed since the last timer update, and ``ORD-2018`` and a segmentation
@@ -110,6 +171,161 @@ fault in the repair after the rounds, where buffers had been destroyed by odb be
 timer updates. The committed script makes the moves before the insertions in each round,
 re-estimates between them, and removes buffers left without loads with ``remove_buffers``
 after the rounds.
+
+First full run
+--------------
+
+``make revisions`` of ``bhs_slice`` on commit bb90de1 from a clean build folder
+(8 threads) went on through the ECO stage and sign-off. The 133 MHz round was not
+reached before this record was written.
+
+::
+
+    figures: ... power_mw=68.176 period_ns=7.8125 setup_slack_ns=-0.024703 hold_slack_ns=0.069942 ...
+    FAIL  slack        38 of 39 items passed, 131 s
+            fail setup/func/slow_1p08V_125C: -0.024703 ns (at least 0), cfg_data[31] to configuration.bad_pending$_DFF_PN0_/D; 1 of 12835 endpoints miss, by 0.0247 ns in all
+    SIGNOFF FAIL bhs_slice (not signed off): 28 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other check passed, DRC and LVS among them. Power on the workload run fell from
+76.12 to 68.18 mW (10.4%), by class and by unit from ``scripts/power_breakdown.py`` on
+the sign-off folders of run release_1_3 and of this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 1.3 (mW)
+     - bb90de1 (mW)
+     - change (mW)
+   * - SRAM macros
+     - 20.57
+     - 20.57
+     - +0.00
+   * - clock tree, ungated leaf buffers
+     - 11.52
+     - 8.95
+     - -2.57
+   * - clock tree, ungated branch and trunk buffers
+     - 10.88
+     - 10.22
+     - -0.66
+   * - clock tree, gated buffers
+     - 0.48
+     - 0.82
+     - +0.34
+   * - clock gates
+     - 0.07
+     - 0.21
+     - +0.14
+   * - port registers
+     - 5.85
+     - 3.19
+     - -2.66
+   * - pipeline and other registers
+     - 16.95
+     - 14.80
+     - -2.15
+   * - hold buffers
+     - 1.32
+     - 2.03
+     - +0.71
+   * - other repair buffers
+     - 1.51
+     - 1.43
+     - -0.07
+   * - scan-enable and scan-mode trees
+     - 0.00
+     - 0.00
+     - +0.00
+   * - multipliers
+     - 4.05
+     - 4.07
+     - +0.02
+   * - other logic
+     - 2.93
+     - 1.89
+     - -1.05
+   * - total
+     - 76.12
+     - 68.18
+     - -7.94
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - release 1.3 (mW)
+     - bb90de1 (mW)
+     - change (mW)
+   * - configuration
+     - 0.70
+     - 0.70
+     - -0.00
+   * - dwell
+     - 0.44
+     - 0.42
+     - -0.02
+   * - ingress
+     - 5.84
+     - 4.21
+     - -1.64
+   * - plan_store
+     - 0.30
+     - 0.30
+     - -0.00
+   * - ref_reset
+     - 0.00
+     - 0.00
+     - -0.00
+   * - router
+     - 5.64
+     - 2.60
+     - -3.04
+   * - sample_reset
+     - 0.01
+     - 0.01
+     - +0.00
+   * - time_sync
+     - 0.07
+     - 0.07
+     - -0.00
+   * - lanes[0]
+     - 10.48
+     - 10.65
+     - +0.17
+   * - lanes[1]
+     - 10.18
+     - 10.17
+     - -0.02
+   * - lanes[2]
+     - 10.16
+     - 9.96
+     - -0.21
+   * - lanes[3]
+     - 9.88
+     - 9.92
+     - +0.04
+   * - clock tree, ungated
+     - 22.40
+     - 19.17
+     - -3.23
+   * - total
+     - 76.12
+     - 68.18
+     - -7.94
+
+The registers and their share of the tree gave most of the saving: the router's
+quarter registers and the ingress registers now load only for routes in use, and 101
+ungated leaf buffers went with them. The ingress unit fell less than the router
+(1.64 mW against 3.04 mW) because its 481 input hold buffers still follow
+``ch_data`` in every cycle, and the later clock at the gated registers took 332 more
+hold buffers (2,772 against 2,440, +0.71 mW). The buffers below clock gates, the 120
+new leaf buffers among them, add 0.34 mW. The bound of this job, 68.51 mW for ``bhs_slice``, is met by 0.33 mW on
+this run, but not with the margin that the other revisions will need, whose bounds
+scale with their larger trees.
+
+The setup miss is a configuration input path, whose budget counts from the capture
+register's clock arrival; the flow's ECO stage read it as met on its own extraction.
 
 The derivative
 --------------

@@ -300,6 +300,15 @@ macros and the tie cells.
      - 0 (router and kit deck)
      - 1944992
      - 50449
+   * - power_02, routed trial of 40c46f4, ``bhs_slice``
+     - route, gated ingress and router; stopped in the flow's ECO stage (skew 0.741 ns)
+     - 0.025
+     - not taken
+     - 0.050
+     - 0
+     - 0 (router)
+     - not taken
+     - not taken
 
 The records are ``synth_01.rst`` (cell count against TAPS), ``place_01.rst``,
 ``place_02.rst``, ``place_03.rst``, ``full_01.rst``, ``cts_02.rst`` (tree changes judged
@@ -323,7 +332,11 @@ on commit 9b69156 and, with the derivative's figures recorded, on commit 856ee0b
 ``release_1_3.rst`` (all four revisions again from a clean checkout, byte for byte, with
 the new timing models, their comparison and read-back), and for the hand-off views
 ``views_compare.rst`` (timing models against the flat netlists), ``views_1_2.txt`` and
-``views_1_3.txt`` (the views of each release with their sizes and MD5 sums).
+``views_1_3.txt`` (the views of each release with their sizes and MD5 sums), and for the
+power recovery ``power_01.rst`` (the breakdown of release 1.3 by class and unit) and
+``power_02.rst`` (the tree for the ingress and router gates, its trials at the tree stage
+and the routed trial). The power_02 row holds the flow's own figures after detailed
+routing, on global-route parasitics.
 The t5_tree_01 row holds the flow's own figures on global-route parasitics after
 detailed routing. The rows of the full runs hold sign-off's figures of the extracted layout (slow corner setup, worst hold of any
 corner), and their cell count is sign-off's placed cells (no fill or tap cells).

@@ -41,6 +41,31 @@ all four revisions and built every database of release 1.2 again byte for byte, 
 by the views, their comparison and their read-back in the same clone
 (`runs/release_1_3.rst`).
 
+## Release 1.4 in progress on main
+
+Release 1.3 (commit 8da0060, run release_1_3) is the signed-off design, and the table
+below gives its figures. Main holds the power recovery for release 1.4, which is not yet
+signed off: clock gates on the 480 ingress registers, one per sub-channel, and on the
+320 router quarter registers, one per path and quarter, which open only for the routes
+in use (specification, section Ingress and router clock gates), a clock tree that takes
+those registers' part off the shared stages (section Clocking), and the case run
+`gating` with a router assertion that no gate opens without a route. The breakdown of
+release 1.3's power that ranked the ingress and router first is `runs/power_01.rst`, and
+the tree's trials and the first routed trial, whose skew failed at 0.741 ns, are in
+`runs/power_02.rst`.
+
+The last run on main is a clean `make revisions` of `bhs_slice` on commit bb90de1
+(build of that commit, sign-off 1.6d). Sign-off's power check gave 68.18 mW on the
+workload run, 10.4% below release 1.3's 76.12 mW (the ingress and router units 6.81 mW
+against 11.48, the clock network 20.19 against 22.95), and every check passed but setup: one
+endpoint misses by 0.025 ns at the slow corner (`cfg_data[31]` to
+`configuration.bad_pending`), so that revision is not signed off. The routed tree has
+0.573 ns of skew and 2.885 ns of insertion, but the port registers' mean arrival came
+0.099, 0.058 and 0.031 ns later than release 1.3's at the slow, typical and fast corners,
+over the 0.05 ns that the neighbours' balance allows. The cause and the next trial are
+in `runs/power_02.rst`. The 133 MHz round and the derivative have not been run on the
+new RTL to sign-off yet.
+
 ## Targets and results
 
 | target | limit | `bhs_slice` | `bhs_slice_133` | `bhs_slice_t5` | `bhs_slice_t5_133` |
