@@ -155,15 +155,25 @@ stage) gave, by the same check:
      - 2.885
      - 2.608 / 1.690 / 1.186
      - 441
+   * - trial on bb90de1's placed database, goal 0.065 ns ahead, tap within 600 um
+     - 0.587
+     - 2.886
+     - 2.440 / 1.574 / 1.100
+     - 519
 
 The skew is back under release 1.3's, but the port registers now come 0.099, 0.058 and
 0.031 ns late, over the 0.05 ns that the neighbours allow at the slow and typical
 corners. The correction did not carry over because the tree stage chose another tap: at
 441 um the tap's wire was estimated about right (the gated registers came 0.05 ns later
 than estimated, like the rest of the tree), while at 979 um it was estimated 0.19 ns too
-slow. An offset cannot stand for a wire whose length the rounds choose. The next trial
-keeps the goal 0.065 ns ahead and limits the tap to 600 um, where the estimate held; a
-tree stage that counts clock wires at the routed layer's resistance is the other way.
+slow. An offset cannot stand for a wire whose length the rounds choose. The trial in the
+last row kept the goal 0.065 ns ahead and limited the tap to 600 um (it took a net
+519 um away). It was routed by ``flow/route.tcl`` in a scratch folder, 4 threads, setup
++0.049 ns and hold +0.050 ns after detailed routing, and the port registers then came
+0.069, 0.058 and 0.055 ns early. With the tap kept short the error follows the goal at
+about two thirds, so a goal about 0.04 ns behind the register mean should meet release
+1.3's mean within 0.02 ns; that is the next trial, not yet run. A tree stage that counts
+clock wires at the routed layer's resistance would remove the guess.
 
 Three runs crashed in the rounds: ``EST-0104`` when ``insert_buffer`` followed
 connections changed since the last timer update, and ``ORD-2018`` and a segmentation
@@ -327,6 +337,15 @@ scale with their larger trees.
 The setup miss is a configuration input path, whose budget counts from the capture
 register's clock arrival; the flow's ECO stage read it as met on its own extraction.
 
+The same run went on to the 133 MHz round (``eco/round_1.tcl`` on the new base) and its
+sign-off. The round left four endpoints short, the delay-line read into the filter's tap
+registers that it closed in release 1.3::
+
+    fail setup/func/slow_1p08V_125C: -0.051225 ns (at least 0), lanes[3].lane.u_delay_line.u_sram.macro/B_DOUT[26] to lanes[3].lane.u_fir.tap_bank[4]$_DFF_PN0_/D; 4 of 12835 endpoints miss, by 0.1223 ns in all
+
+Its power on the workload run was 70.84 mW against 79.09 mW (10.4%). Its DRC had not
+ended when this record was written, and its own checks had not run.
+
 The derivative
 --------------
 
@@ -335,5 +354,17 @@ The same script on the derivative's placed database (placed with 3 threads) came
 insertion 3.044 ns. The tree builder inserted 62 delay buffers to match the register
 tree to the gate tree, against 41 in release 1.3, with or without the 800 registers on
 the tree. With ``-no_insertion_delay`` the 30 older gates started 0.5 to 1.4 ns late and
-five to seven rounds did not bring them in. The derivative's closing run places with
-8 threads, as its release did, and its tree is judged there.
+five to seven rounds did not bring them in. On the 8-thread placement the same three
+delay buffers stood at the register tree's root, between the hub and the register tree,
+and none in release 1.3. Commit 964e154 removes such a chain in the derivative's tree
+script, which gave 0.316 ns of skew at the tree stage (release 1.3 0.364 ns), insertion
+2.585 ns and a port-register mean of 2.368 ns (release 1.3 2.339 ns).
+
+``make VARIANT=t5 revisions`` on commit bb90de1 reached sign-off of ``bhs_slice_t5``.
+Every check passed but one: the clock slew limit of 150 ps at the typical corner, with
+four register clock pins of the dwell unit's plan read-data tree over it (worst
+171.83 ps at ``dwell.stage_phase[0]``). That tree is rebuilt by halves in the derivative
+since this release, and one of its leaves is too long. Power on the workload run was
+75.06 mW against 81.79 mW in release 1.3 (8.2%), 1.45 mW over this job's bound of
+73.61 mW. The derivative needs a further saving, and the smaller leaf buffers of rows H
+and J are the next candidate, since its skew has more room (0.433 ns in release 1.3).
