@@ -820,13 +820,16 @@ estimates clock wires at 2.49 ohm/um, while the router puts them on Metal4 at
 0.63 ohm/um, and the tap's input wire is the block's longest clock wire at about 2 mm.
 On the first routed trial these registers arrived 0.19 ns earlier than the tree stage
 had estimated and the rest 0.04 ns later, which broke the skew cap (0.741 ns, run
-power_02).
+power_02). The tap of the next run lay 441 um from the gates, its wire was estimated
+about right, and the port registers came 0.099 ns late at the slow corner, so this goal
+is not final. The error follows the tap wire's length, which the rounds choose.
 
 Three more gated trees are rebuilt as binary trees that halve their registers at the
 median of their longer side, with a buffer at the centre of each part: the dwell
 unit's plan read-data registers, which feed all four lanes and once had a leaf hung
 1,400 um from its parent, and the four delay-line queue trees, whose spread of 0.42 ns
-set both ends of the block's skew. The derivative does the same for its plan store.
+set both ends of the block's skew. The derivative rebuilds these and its plan store's
+tree in the same way.
 
 Power
 =====
