@@ -809,20 +809,20 @@ clusters, and the gate stands at the centre of its leaves. The gates' clock pins
 a tree of their own, built by halves like the rebuilt gated trees below (15
 ``sg13g2_buf_16``), which keeps the gates within about 0.15 ns of each other. Its root
 is the tap. The tap's input moves to the branch net of the ungated tree, within
-2,000 um, whose arrival best matches the target less the measured delay from the tap
+600 um, whose arrival best matches the target less the measured delay from the tap
 to its registers, counting 0.2 ps per um of distance. The balance rounds move the tap
 again while its latest gate is late by more than one balance buffer (0.12 ns) or early
 by more than two, and otherwise give each early gate as many balance buffers as it is
 early. The port registers must keep the mean arrival of release 1.3, to which the
 neighbours balance, and 480 of the 863 of them are ingress registers. Their goal at
-the tree stage is therefore set 0.185 ns behind the register mean. The tree stage
+the tree stage is therefore set 0.04 ns behind the register mean. The tree stage
 estimates clock wires at 2.49 ohm/um, while the router puts them on Metal4 at
 0.63 ohm/um, and the tap's input wire is the block's longest clock wire at about 2 mm.
 On the first routed trial these registers arrived 0.19 ns earlier than the tree stage
 had estimated and the rest 0.04 ns later, which broke the skew cap (0.741 ns, run
-power_02). The tap of the next run lay 441 um from the gates, its wire was estimated
-about right, and the port registers came 0.099 ns late at the slow corner, so this goal
-is not final. The error follows the tap wire's length, which the rounds choose.
+power_02). The error follows the tap wire's length, so the tap is kept within 600 um
+of the gates. On a routed trial of these settings the port registers' mean came within
+0.025 ns of release 1.3's at every corner, with 0.575 ns of skew.
 
 Three more gated trees are rebuilt as binary trees that halve their registers at the
 median of their longer side, with a buffer at the centre of each part: the dwell

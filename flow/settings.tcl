@@ -90,13 +90,13 @@ set tapped_gate_patterns {ingress.* router.*}
 set gated_leaf_buffer sg13g2_buf_4
 # the goal of the ingress and router registers against the register mean at this stage, set
 # so that the port registers keep release 1.3's mean after routing, to which the neighbours
-# balance; routed, these registers came 0.19 ns earlier than estimated here, because the
-# estimate takes clock wires at 2.49 ohm/um and the tap's input wire, the block's longest at
-# about 2 mm, is routed on Metal4 at 0.63, while the other registers came 0.04 ns later
-set tapped_gate_offset 0.185
+# balance; the estimate takes clock wires at 2.49 ohm/um while the router puts them on Metal4
+# at 0.63, so a tap 979 um away came 0.19 ns early, and the tap is kept within 600 um, where
+# a routed trial of this goal met release 1.3's mean within 0.025 ns at every corner
+set tapped_gate_offset 0.04
 # the root of their own tree looks for a tree net this far away, and counts its wire at
 # this rate
-set tap_reach 2000.0
+set tap_reach 600.0
 set tap_wire_delay 0.0002
 set hold_margin 0.1
 set hold_buffer_percent 20

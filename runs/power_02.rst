@@ -160,6 +160,11 @@ stage) gave, by the same check:
      - 2.886
      - 2.440 / 1.574 / 1.100
      - 519
+   * - trial on bb90de1's placed database, goal 0.04 ns behind, tap within 600 um
+     - 0.575
+     - 2.893
+     - 2.510 / 1.618 / 1.130
+     - 519
 
 The skew is back under release 1.3's, but the port registers now come 0.099, 0.058 and
 0.031 ns late, over the 0.05 ns that the neighbours allow at the slow and typical
@@ -172,8 +177,11 @@ last row kept the goal 0.065 ns ahead and limited the tap to 600 um (it took a n
 +0.049 ns and hold +0.050 ns after detailed routing, and the port registers then came
 0.069, 0.058 and 0.055 ns early. With the tap kept short the error follows the goal at
 about two thirds, so a goal about 0.04 ns behind the register mean should meet release
-1.3's mean within 0.02 ns; that is the next trial, not yet run. A tree stage that counts
-clock wires at the routed layer's resistance would remove the guess.
+1.3's mean within 0.02 ns. That trial is the last row (same scratch flow, 12 threads,
+setup +0.009 ns and hold +0.050 ns after detailed routing): 0.001 ns late, 0.014 and
+0.025 ns early, skew 0.575 ns. Its settings (goal 0.04 ns behind the mean, tap within
+600 um) are committed for the next closing run. A tree stage that counts clock wires at
+the routed layer's resistance would remove the guess.
 
 Three runs crashed in the rounds: ``EST-0104`` when ``insert_buffer`` followed
 connections changed since the last timer update, and ``ORD-2018`` and a segmentation
