@@ -62,8 +62,10 @@ endpoint misses by 0.025 ns at the slow corner (`cfg_data[31]` to
 `configuration.bad_pending`), so that revision is not signed off. The routed tree has
 0.573 ns of skew and 2.885 ns of insertion, but the port registers' mean arrival came
 0.099, 0.058 and 0.031 ns later than release 1.3's at the slow, typical and fast corners,
-over the 0.05 ns that the neighbours' balance allows. The cause and the next trial are
-in `runs/power_02.rst`. The derivative, run in the same way on the same commit, passed
+over the 0.05 ns that the neighbours' balance allows. The cause is in
+`runs/power_02.rst`, with a routed trial of the settings now on main, which met release
+1.3's mean within 0.025 ns at every corner with 0.575 ns of skew; no full run of them has
+been made yet. The derivative, run in the same way on the same commit, passed
 every sign-off check but the clock slew limit (four clock pins of the rebuilt dwell tree
 at up to 171.8 ps against 150 ps) and drew 75.06 mW against release 1.3's 81.79 mW
 (8.2%), short of the 10% that this work aims at. The 133 MHz round on the new
