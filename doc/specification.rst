@@ -1111,10 +1111,11 @@ Clock budget). The
 routed-database ECO of the flow and of the 133 MHz rounds looks cells and nets up
 through the timer, since the database does not find an escaped name, and reads the
 constraints again after each extraction, so that its port budgets count from the
-reference register that sign-off picks on extracted wires (``flow/t5/eco.patch``,
-``eco/t5/common.patch``). The 133 MHz round reads slack, slew and capacitance on its own
-extraction after it reroutes and repairs what misses before it writes the database
-(``eco/t5/round_1.patch``). Up to release 1.3 the four-tap stages hashed exactly the
+reference register that sign-off picks on extracted wires. The 133 MHz round reads slack,
+slew and capacitance on its own extraction after it reroutes and repairs what misses before
+it writes the database. These three began as the derivative's patches and are in the
+four-tap scripts since release 1.4, whose first full run missed sign-off by 0.025 ns at a
+configuration input that the flow's ECO stage had read at +0.151 ns. Up to release 1.3 the four-tap stages hashed exactly the
 inputs of release 1.1, so that a change made for the derivative rebuilt none of them.
 The power recovery of release 1.4 changed the shared RTL, the four-tap tree script and
 its settings, so that rule no longer holds, and release 1.4's closing run is the

@@ -160,6 +160,9 @@ puts "cts: [llength $tapped_gates] gates taken off the hub net, [llength [concat
 # the trunk carries its own rule, so the tree builder applies none (ODB-0445 in repair otherwise)
 # the clock gates are the macro sinks, and small macro clusters keep far gates off one buffer
 set insertion [expr {$tree_gate_insertion ? {} : {-no_insertion_delay}}]
+if {$tree_leaf_buffer ne ""} {
+  lappend insertion -sink_clustering_buffer $tree_leaf_buffer
+}
 clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers {*}$insertion \
   -sink_clustering_enable -sink_clustering_size $tree_cluster_size \
   -sink_clustering_max_diameter $tree_cluster_diameter -distance_between_buffers $tree_buffer_distance \
@@ -604,7 +607,9 @@ proc gated_tree {net} {
   return [list $buffers $sinks]
 }
 
-proc build_halves {net sinks name} {
+# a half becomes a leaf once it has a cluster's sinks at most, and, below a rebuilt gate, spans
+# at most halves_leaf_span um (half perimeter of its sinks' box)
+proc build_halves {net sinks name {span Inf}} {
   global block tree_cluster_size tree_root_buffer
   set xs {}
   set ys {}
@@ -621,7 +626,9 @@ proc build_halves {net sinks name} {
   $output setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $output
-  if {[llength $sinks] <= $tree_cluster_size} {
+  set box [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
+  if {[llength $sinks] == 1 || ([llength $sinks] <= $tree_cluster_size && $box <= $span)} {
     foreach iterm $sinks {
       $iterm connect $output
     }
@@ -632,8 +639,8 @@ proc build_halves {net sinks name} {
   set order [lsort -integer -index 1 [lmap iterm $sinks x $xs y $ys {list $iterm [expr {$index ? $y : $x}]}]]
   set middle [expr {[llength $order] / 2}]
   set count 1
-  incr count [build_halves $output [lmap item [lrange $order 0 [expr {$middle - 1}]] {lindex $item 0}] ${name}_0]
-  incr count [build_halves $output [lmap item [lrange $order $middle end] {lindex $item 0}] ${name}_1]
+  incr count [build_halves $output [lmap item [lrange $order 0 [expr {$middle - 1}]] {lindex $item 0}] ${name}_0 $span]
+  incr count [build_halves $output [lmap item [lrange $order $middle end] {lindex $item 0}] ${name}_1 $span]
   return $count
 }
 
@@ -662,7 +669,7 @@ foreach gate $rebuilt_gates {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $output
   }
-  set count [build_halves $root $gated_sinks $rebuilt]
+  set count [build_halves $root $gated_sinks $rebuilt $halves_leaf_span]
   puts "cts: [$gate getName] [llength $gated_sinks] registers, [llength $old_buffers] buffers replaced by $count built by halves"
   incr rebuilt
 }

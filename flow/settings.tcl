@@ -73,6 +73,8 @@ set trunk_buffer sg13g2_buf_16
 set trunk_step 200.0
 set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_root_buffer sg13g2_buf_16
+# the register tree's leaf buffer, or the tree builder's own choice (sg13g2_buf_16 here) if empty
+set tree_leaf_buffer ""
 set tree_cluster_size 8
 set tree_cluster_diameter 60
 set tree_buffer_distance 150
@@ -85,6 +87,8 @@ set balance_step 0.12
 set balance_rounds 7
 # gated trees whose gate matches here are built again by halves
 set rebuilt_gated_trees {dwell.plan_gate.gate lanes*.u_queue_gate.gate}
+# a rebuilt tree's leaf spans at most this far (um, half perimeter of its sinks' box)
+set halves_leaf_span Inf
 # ingress and router gates hang on the register tree with leaves of their own
 set tapped_gate_patterns {ingress.* router.*}
 set gated_leaf_buffer sg13g2_buf_4

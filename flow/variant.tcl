@@ -5,7 +5,10 @@ rename source released_source
 proc source {args} {
   set file [lindex $args end]
   set patched [file join $::env(VARIANT_PATCHED) $file]
-  if {[file exists $patched]} {
+  # a patched copy counts only while its patch is in the variant's folder, so that a copy left
+  # in the build folder by a patch since removed is never run
+  set patch [file join [file dirname $file] $::env(VARIANT) [file rootname [file tail $file]].patch]
+  if {[file exists $patched] && [file exists $patch]} {
     lset args end $patched
   }
   uplevel 1 [list released_source {*}$args]
