@@ -170,8 +170,71 @@ clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers {*}$ins
   -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 detailed_placement
 
+# keep-outs of the macros and their halos, where no clock buffer may stand
+set keepouts {}
+set halo [ord::microns_to_dbu [expr {$macro_halo + 1.0}]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+proc free_place {x y} {
+  foreach box $::keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set choices [lsort -integer -index 0 [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]]
+      return [lrange [lindex $choices 0] 1 2]
+    }
+  }
+  return [list $x $y]
+}
+# whether one of the two L-shaped paths from a point to an SRAM's clock pins crosses no macro,
+# whose body the clock wires go round on Metal4
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc crosses {x0 y0 x1 y1 own} {
+  foreach box $::macro_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$box eq $own} {
+      continue
+    }
+    if {$x0 == $x1} {
+      if {$x0 > $bx0 && $x0 < $bx1 && min($y0, $y1) < $by1 && max($y0, $y1) > $by0} {
+        return 1
+      }
+    } elseif {$y0 > $by0 && $y0 < $by1 && min($x0, $x1) < $bx1 && max($x0, $x1) > $bx0} {
+      return 1
+    }
+  }
+  return 0
+}
+# the macro of the pins is left out of the crossing test, and the point must lie on the pins' side
+# of it instead
+proc clear_path {x y pin_x pin_y macro side} {
+  set pin_x [expr {int($pin_x)}]
+  set pin_y [expr {int($pin_y)}]
+  set box [$macro getBBox]
+  set own [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {($side eq "bottom" && $y > [$box yMin]) || ($side eq "top" && $y < [$box yMax]) \
+    || ($side eq "left" && $x > [$box xMin]) || ($side eq "right" && $x < [$box xMax])} {
+    return 0
+  }
+  return [expr {(![crosses $x $y $x $pin_y $own] && ![crosses $x $pin_y $pin_x $pin_y $own]) \
+    || (![crosses $x $y $pin_x $y $own] && ![crosses $pin_x $y $pin_x $pin_y $own])}]
+}
+
 # SRAM clock pins on the register tree
-# each macro gets a copy of the nearest ungated leaf buffer, fed from that leaf's own input net
+# each macro gets a copy of the nearest ungated leaf buffer, fed from that leaf's own input net,
+# midway between the pins and the leaf; the nearest leaf can hang on a parent across a macro from
+# it, so with macro_clock_clear_path the leaf's parent must have a clear path to the pins
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
@@ -218,15 +281,74 @@ dict for {macro iterms} $macro_clock_pins {
     set pin_x [expr {$pin_x + $x / [llength $iterms]}]
     set pin_y [expr {$pin_y + $y / [llength $iterms]}]
   }
+  # the side of the macro that its clock pins lie on
+  set box [$macro getBBox]
+  set side [lindex [lsort -real -index 1 [list \
+    [list bottom [expr {abs($pin_y - [$box yMin])}]] [list top [expr {abs($pin_y - [$box yMax])}]] \
+    [list left [expr {abs($pin_x - [$box xMin])}]] [list right [expr {abs($pin_x - [$box xMax])}]]]] 0 0]
   set nearest ""
   set distance Inf
   foreach leaf $leaves {
+    # with macro_clock_clear_path, only a leaf whose parent buffer, judged where the step below
+    # will move it (the centre of its leaves), drives only leaves and has a path to the pins
+    # clear of every macro, so that the wire to the copy neither starts high in the tree nor
+    # has to go round a macro
     lassign [$leaf getLocation] x y
+    if {$macro_clock_clear_path} {
+      # a leaf of the register tree, not of the tree that the builder matched to the gates
+      set register_tree 0
+      set net [[$leaf findITerm A] getNet]
+      while {$net ne "NULL" && [$net getName] ne $hub_net} {
+        set driver [net_driver $net]
+        if {[string match clkbuf_regs_* [$driver getName]]} {
+          set register_tree 1
+          break
+        }
+        set net [[$driver findITerm A] getNet]
+      }
+      if {!$register_tree} {
+        continue
+      }
+      # the parent's leaves, the copy among them midway between the leaf and the pins
+      set sx [expr {($x + int($pin_x)) / 2}]
+      set sy [expr {($y + int($pin_y)) / 2}]
+      set children 1
+      foreach iterm [[[$leaf findITerm A] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        lassign [[$iterm getInst] getLocation] cx cy
+        incr sx $cx
+        incr sy $cy
+        incr children
+      }
+      lassign [free_place [expr {$sx / $children}] [expr {$sy / $children}]] parent_x parent_y
+      lassign [[net_driver [[$leaf findITerm A] getNet]] getLocation] old_x old_y
+      if {abs($parent_x - $old_x) + abs($parent_y - $old_y) <= [ord::microns_to_dbu $tree_cluster_diameter]} {
+        set parent_x $old_x
+        set parent_y $old_y
+      }
+      if {![clear_path $parent_x $parent_y $pin_x $pin_y $macro $side]} {
+        continue
+      }
+    }
     if {abs($x - $pin_x) + abs($y - $pin_y) < $distance} {
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       set nearest $leaf
     }
   }
+  if {$nearest eq ""} {
+    # no such leaf: the nearest leaf, as without macro_clock_clear_path
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] x y
+      if {abs($x - $pin_x) + abs($y - $pin_y) < $distance} {
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        set nearest $leaf
+      }
+    }
+  }
+  puts [format "cts: %s clock pins on its %s side, fed from the input net of %s, %.0f um away" \
+    [$macro getName] $side [$nearest getName] [ord::dbu_to_microns $distance]]
   lassign [$nearest getLocation] x y
   set buffer [odb::dbInst_create $block [$nearest getMaster] clock_macro_buffer_$index]
   $buffer setLocation [expr {int(($x + $pin_x) / 2)}] [expr {int(($y + $pin_y) / 2)}]
@@ -339,26 +461,6 @@ puts "cts: $moved_sinks registers moved from branch nets to leaf buffers, $added
 # the tree builder places it at a branch point that can lie across a lane's delay-line macro
 # from all of its leaves, and the clock wires, which cannot cross the macro on Metal4, then
 # go round it once for every leaf; after routing one such branch arrived 0.3 ns late
-set keepouts {}
-set halo [ord::microns_to_dbu [expr {$macro_halo + 1.0}]]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-  }
-}
-proc free_place {x y} {
-  foreach box $::keepouts {
-    lassign $box x0 y0 x1 y1
-    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-      set choices [lsort -integer -index 0 [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
-        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]]
-      return [lrange [lindex $choices 0] 1 2]
-    }
-  }
-  return [list $x $y]
-}
 set relocated 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]] || ![ungated [[$inst findITerm A] getNet]]} {

@@ -80,6 +80,11 @@ set tree_cluster_diameter 60
 set tree_buffer_distance 150
 set tree_macro_cluster_size 2
 set tree_macro_cluster_diameter 100
+# an SRAM's clock buffer copies the nearest leaf whose parent has a path to the pins clear of every
+# macro; beside the nearest leaf alone, the delay-line macros of lanes 2 and 3 hung on one parent
+# above lane 3's macro, whose wire went round it, came 0.29 ns later than in release 1.3, and the
+# 133 MHz round could not close their read into the filter
+set macro_clock_clear_path 1
 # the tree builder matches the register tree to the gates' trees below it
 set tree_gate_insertion 1
 set balance_buffer sg13g2_buf_4

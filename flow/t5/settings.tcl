@@ -27,3 +27,5 @@ set halves_leaf_span 300.0
 # tree had them, since the port registers' mean has to meet release 1.3's within 50 ps; at 0.04 ns
 # behind, the placement estimate put the port registers 0.048 ns later than release 1.3's
 set tapped_gate_offset -0.05
+# the SRAM clock buffers stand beside the nearest leaf, as in release 1.3
+set macro_clock_clear_path 0
