@@ -216,16 +216,19 @@ proc crosses {x0 y0 x1 y1 own} {
   }
   return 0
 }
-# the macro of the pins is left out of the crossing test, and the point must lie on the pins' side
-# of it instead
+# the macro of the pins, if one is given, is left out of the crossing test, and the point must
+# lie on the pins' side of it instead
 proc clear_path {x y pin_x pin_y macro side} {
   set pin_x [expr {int($pin_x)}]
   set pin_y [expr {int($pin_y)}]
-  set box [$macro getBBox]
-  set own [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  if {($side eq "bottom" && $y > [$box yMin]) || ($side eq "top" && $y < [$box yMax]) \
-    || ($side eq "left" && $x > [$box xMin]) || ($side eq "right" && $x < [$box xMax])} {
-    return 0
+  set own {}
+  if {$macro ne ""} {
+    set box [$macro getBBox]
+    set own [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {($side eq "bottom" && $y > [$box yMin]) || ($side eq "top" && $y < [$box yMax]) \
+      || ($side eq "left" && $x > [$box xMin]) || ($side eq "right" && $x < [$box xMax])} {
+      return 0
+    }
   }
   return [expr {(![crosses $x $y $x $pin_y $own] && ![crosses $x $pin_y $pin_x $pin_y $own]) \
     || (![crosses $x $y $pin_x $y $own] && ![crosses $pin_x $y $pin_x $pin_y $own])}]
@@ -495,6 +498,61 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts: $relocated last-level branch buffers moved to the centre of their leaves"
+
+# leaves across a macro from their parent
+# the tree builder can give one parent leaves on both sides of a lane's delay-line macro; centred
+# among them, the parent lies on one side, and the wires to the leaves on the other go round the
+# macro (lane 3's write-address registers came 0.3 ns late); such a leaf moves to the nearest
+# last-level branch net whose buffer has a path to it clear of every macro
+if {$leaf_clear_path} {
+  set branch_places {}
+  foreach leaf $leaves {
+    set parent [net_driver [[$leaf findITerm A] getNet]]
+    if {$parent eq "" || [dict exists $branch_places $parent]} {
+      continue
+    }
+    set last_level 1
+    foreach iterm [[[$parent findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal] && ![string match clkbuf_leaf_* [[$iterm getInst] getName]] \
+        && ![string match clock_macro_buffer_* [[$iterm getInst] getName]]} {
+        set last_level 0
+      }
+    }
+    if {$last_level} {
+      dict set branch_places $parent [$parent getLocation]
+    }
+  }
+  set rehung 0
+  foreach leaf $leaves {
+    set parent [net_driver [[$leaf findITerm A] getNet]]
+    if {![dict exists $branch_places $parent]} {
+      continue
+    }
+    lassign [$leaf getLocation] x y
+    lassign [dict get $branch_places $parent] px py
+    if {[clear_path $px $py $x $y "" ""]} {
+      continue
+    }
+    set best ""
+    set distance Inf
+    dict for {branch place} $branch_places {
+      lassign $place bx by
+      if {$branch ne $parent && abs($bx - $x) + abs($by - $y) < $distance && [clear_path $bx $by $x $y "" ""]} {
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        set best $branch
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect [[$best findITerm X] getNet]
+    puts [format "cts: %s moved from %s across a macro to %s, %.0f um away" [$leaf getName] [$parent getName] \
+      [$best getName] [ord::dbu_to_microns $distance]]
+    incr rehung
+  }
+  puts "cts: $rehung leaves moved to a parent on their side of the macros"
+}
 
 # leaves of the gated trees clustered again by place
 # the tree builder splits a gated tree's sink region into halves by count, so one leaf can take

@@ -85,6 +85,10 @@ set tree_macro_cluster_diameter 100
 # above lane 3's macro, whose wire went round it, came 0.29 ns later than in release 1.3, and the
 # 133 MHz round could not close their read into the filter
 set macro_clock_clear_path 1
+# a register-tree leaf whose parent stands across a macro from it moves to the nearest last-level
+# branch net with a clear path; lane 3's write-address registers, on a leaf below the delay-line
+# macro fed from above it, were the block's latest sinks at 2.916 ns and set the skew at 0.589 ns
+set leaf_clear_path 1
 # the tree builder matches the register tree to the gates' trees below it
 set tree_gate_insertion 1
 set balance_buffer sg13g2_buf_4

@@ -29,6 +29,7 @@ set halves_leaf_span 300.0
 set tapped_gate_offset -0.05
 # the SRAM clock buffers stand beside the nearest leaf, as in release 1.3
 set macro_clock_clear_path 0
+set leaf_clear_path 0
 # routed-database ECO: up to four rounds; on commit aaefd25 the second round's rerouting left the
 # epoch time into the plan store's bank register at -0.029 ns after the first had met +0.128 ns,
 # and the stage stopped there
