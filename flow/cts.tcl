@@ -778,6 +778,19 @@ proc build_halves {net sinks name {span Inf}} {
     lappend xs $x
     lappend ys $y
   }
+  set box [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
+  # a leaf's worth of sinks that spans too far becomes two leaves side by side on the same net,
+  # at the same depth, since a further level made those sinks 0.26 ns later
+  if {[llength $sinks] > 1 && [llength $sinks] <= $tree_cluster_size && $box > $span} {
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set order [lsort -integer -index 1 [lmap iterm $sinks x $xs y $ys {list $iterm [expr {$index ? $y : $x}]}]]
+    set middle [expr {[llength $order] / 2}]
+    set count [build_halves $net [lmap item [lrange $order 0 [expr {$middle - 1}]] {lindex $item 0}] ${name}_a $span]
+    incr count [build_halves $net [lmap item [lrange $order $middle end] {lindex $item 0}] ${name}_b $span]
+    return $count
+  }
   # a buffer and its net never share a name, or the extracted wire's nodes read as the buffer's pins
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tree_root_buffer] clock_half_buffer_$name]
   $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
@@ -786,9 +799,7 @@ proc build_halves {net sinks name {span Inf}} {
   $output setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $output
-  set box [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
-  if {[llength $sinks] == 1 || ([llength $sinks] <= $tree_cluster_size && $box <= $span)} {
+  if {[llength $sinks] <= $tree_cluster_size} {
     foreach iterm $sinks {
       $iterm connect $output
     }

@@ -96,8 +96,9 @@ set balance_step 0.12
 set balance_rounds 7
 # gated trees whose gate matches here are built again by halves
 set rebuilt_gated_trees {dwell.plan_gate.gate lanes*.u_queue_gate.gate}
-# a rebuilt tree's leaf spans at most this far (um, half perimeter of its sinks' box)
-set halves_leaf_span Inf
+# a rebuilt tree's leaf spans at most this far (um, half perimeter of its sinks' box); a leaf of
+# the dwell tree reached 158.9 ps of clock slew
+set halves_leaf_span 300.0
 # ingress and router gates hang on the register tree with leaves of their own
 set tapped_gate_patterns {ingress.* router.*}
 set gated_leaf_buffer sg13g2_buf_4
