@@ -829,7 +829,26 @@ median of their longer side, with a buffer at the centre of each part: the dwell
 unit's plan read-data registers, which feed all four lanes and once had a leaf hung
 1,400 um from its parent, and the four delay-line queue trees, whose spread of 0.42 ns
 set both ends of the block's skew. The derivative rebuilds these and its plan store's
-tree in the same way.
+tree in the same way. A part of eight registers or fewer becomes a leaf, unless its
+registers span more than 300 um (half perimeter of their box); then it becomes two
+leaves side by side on the same net, so that the split adds no depth. One leaf of the
+dwell tree without that limit reached 158.9 ps of clock slew against the 150 ps limit,
+and a further level for such leaves made their registers 0.26 ns later (run power_03).
+
+The tree builder can give one last-level branch buffer leaves on both sides of a lane's
+delay-line macro, 703 um wide, and the step above then centres the buffer on one side.
+The wires to the leaves on the other side go round the macro, and those leaves' sinks
+came about 0.2 ns later after routing than the tree stage had estimated. Each SRAM's
+clock pins therefore hang on a copy of the nearest leaf of the register tree whose
+parent, where the script will centre it, has a path to the pins that crosses no macro
+and lies on the pins' side of their own macro; the copy stands midway between the leaf
+and the pins and is fed from the leaf's input net. Any other register-tree leaf whose
+parent stands across a macro from it moves to the nearest last-level branch net whose
+buffer has a clear path to it. In release 1.4's first closing runs lane 3's delay-line
+macro, hung on such a leaf, arrived 0.29 ns later than in release 1.3 and left the
+133 MHz round 0.04 ns short on the macro's read into the filter, and the write-address
+registers on the leaf beside it set the skew at 0.589 ns (run power_03). The derivative
+keeps release 1.3's rule, the nearest leaf, and moves no leaf.
 
 Power
 =====
@@ -848,8 +867,17 @@ cycle while each path reads one of the 24 sub-channels in a dwell. Release 1.4 g
 them (section Ingress and router clock gates) and takes their part of the tree off the
 shared leaf and branch stages (section Clocking). The ungated leaf buffers were the next
 part (11.52 mW in 473 ``sg13g2_buf_16`` of 6.3 registers each). Smaller leaf buffers
-saved 6 mW of clock power on a trial tree but added 0.1 to 0.2 ns of skew, so the leaves
-stay as they were (run power_02).
+saved 6 mW of clock power on a trial tree of the four-tap block but added 0.1 to 0.2 ns
+of skew, so its leaves stay as they were (run power_02). The derivative, whose skew had
+more room, takes leaves of ``sg13g2_buf_8`` (section Five-tap derivative, Clock budget).
+
+On the closing runs of release 1.4 (run power_03) the workload drew 67.60 mW in
+``bhs_slice`` on commit 5b05918 (-11.2%) and 70.14 mW in ``bhs_slice_t5`` on commit
+60eeb8c (-14.2%). By class, in ``bhs_slice``: ungated leaf buffers 8.95 mW (11.52),
+branch and trunk buffers 10.41 mW (10.88), port registers 3.19 mW (5.85), pipeline and
+other registers 14.79 mW (16.95), other logic 1.88 mW (2.93), while the buffers below
+clock gates and the 40 new gates added 0.48 mW. In ``bhs_slice_t5`` the leaf buffers
+fell from 12.68 to 6.15 mW. The 20.57 mW of the SRAM macros is unchanged.
 
 Power grid
 ==========
@@ -1274,6 +1302,19 @@ arrive later than the ungated registers' mean by more than half a balance step m
 the tree by one buffer a round, just as an early gate gets a buffer in front of it. The
 routed trial then read 2.672 ns of insertion and 0.430 ns of skew over all sinks, the
 16 SRAM clock pins among them (2.303 to 2.566 ns).
+
+Release 1.4 carries the four-tap block's tree changes into the derivative through the
+shared script (section Clocking), with three settings of its own: leaves of
+``sg13g2_buf_8`` in place of the builder's ``sg13g2_buf_16``, the dwell unit's plan
+tree left to the tree builder, and the ingress
+and router registers' goal 0.05 ns ahead of the register mean, where release 1.3's tree
+had them. The smaller leaves took 6.5 mW off the derivative's workload power; the
+four-tap block keeps ``sg13g2_buf_16`` leaves, since its skew has no room for the 0.1 to
+0.2 ns that they added there (run power_02). Built by halves on the derivative's
+placement, the dwell tree spread its own registers over 0.58 ns and one leaf spanned
+546 um, at 171.8 ps of clock slew (run power_03). The derivative's routed-database
+ECO stage takes up to four rounds, since its second round once rerouted a path from
++0.128 to -0.029 ns.
 
 First full pass
 ---------------

@@ -309,7 +309,61 @@ macros and the tie cells.
      - 0 (router)
      - not taken
      - not taken
-
+   * - power_03, db53ce1, ``bhs_slice``
+     - GDS, SIGNOFF PASS; stopped before its own checks and 133 MHz round
+     - 0.108
+     - 0.000
+     - 0.078
+     - 0
+     - 0 (router and kit deck)
+     - 1766134
+     - 44197
+   * - power_03, aaefd25, ``bhs_slice_t5``
+     - GDS, SIGNOFF FAIL on setup alone (3 endpoints)
+     - -0.029
+     - -0.050
+     - 0.068
+     - 0
+     - 0 (router and kit deck)
+     - 1966164
+     - 51591
+   * - power_03, e0ad553, ``bhs_slice``
+     - GDS, SIGNOFF FAIL on clock slew alone (one pin, 158.9 ps); own checks pass
+     - 0.151
+     - 0.000
+     - 0.079
+     - 0
+     - 0 (router and kit deck)
+     - 1764642
+     - 44119
+   * - power_03, 60eeb8c, ``bhs_slice_t5``
+     - GDS, SIGNOFF PASS; own checks pass
+     - 0.127
+     - 0.000
+     - 0.076
+     - 0
+     - 0 (router and kit deck)
+     - 1966284
+     - 51619
+   * - power_03, e0ad553, ``bhs_slice_133``
+     - ECO round 1, GDS, SIGNOFF FAIL on clock slew alone (one pin, 159.4 ps); own checks pass
+     - 0.074
+     - 0.000
+     - 0.078
+     - 0
+     - 0 (router and kit deck)
+     - 1765210
+     - 44134
+   * - power_03, 60eeb8c, ``bhs_slice_t5_133``
+     - ECO round 1, GDS, SIGNOFF PASS; own checks pass
+     - 0.049
+     - 0.000
+     - 0.079
+     - 0
+     - 0 (router and kit deck)
+     - 1966579
+     - 51633
+@@MOREROWS@@
 The records are ``synth_01.rst`` (cell count against TAPS), ``place_01.rst``,
 ``place_02.rst``, ``place_03.rst``, ``full_01.rst``, ``cts_02.rst`` (tree changes judged
 at global route), ``full_02.rst`` (full_02 and full_03: the reworked tree and the ECO
@@ -335,7 +389,8 @@ the new timing models, their comparison and read-back), and for the hand-off vie
 ``views_1_3.txt`` (the views of each release with their sizes and MD5 sums), and for the
 power recovery ``power_01.rst`` (the breakdown of release 1.3 by class and unit) and
 ``power_02.rst`` (the tree for the ingress and router gates, its trials at the tree stage
-and the routed trial). The power_02 row holds the flow's own figures after detailed
+and the routed trial) and ``power_03.rst`` (the closing runs, the configuration input,
+the SRAM clock buffers, the derivative's tree and the leaf span). The power_02 row holds the flow's own figures after detailed
 routing, on global-route parasitics.
 The t5_tree_01 row holds the flow's own figures on global-route parasitics after
 detailed routing. The rows of the full runs hold sign-off's figures of the extracted layout (slow corner setup, worst hold of any

@@ -45,33 +45,30 @@ by the views, their comparison and their read-back in the same clone
 
 Release 1.3 (commit 8da0060, run release_1_3) is the signed-off design, and the table
 below gives its figures. Main holds the power recovery for release 1.4, which is not yet
-signed off: clock gates on the 480 ingress registers, one per sub-channel, and on the
+released: clock gates on the 480 ingress registers, one per sub-channel, and on the
 320 router quarter registers, one per path and quarter, which open only for the routes
 in use (specification, section Ingress and router clock gates), a clock tree that takes
 those registers' part off the shared stages (section Clocking), and the case run
 `gating` with a router assertion that no gate opens without a route. The breakdown of
-release 1.3's power that ranked the ingress and router first is `runs/power_01.rst`, and
-the tree's trials and the first routed trial, whose skew failed at 0.741 ns, are in
-`runs/power_02.rst`.
+release 1.3's power that ranked the ingress and router first is `runs/power_01.rst`; the
+tree's trials are in `runs/power_02.rst`, and the closing runs of this work, with the
+causes of what the earlier ones missed, in `runs/power_03.rst`.
 
-The last run on main is a clean `make revisions` of `bhs_slice` on commit bb90de1
-(build of that commit, sign-off 1.6d). Sign-off's power check gave 68.18 mW on the
-workload run, 10.4% below release 1.3's 76.12 mW (the ingress and router units 6.81 mW
-against 11.48, the clock network 20.19 against 22.95), and every check passed but setup: one
-endpoint misses by 0.025 ns at the slow corner (`cfg_data[31]` to
-`configuration.bad_pending`), so that revision is not signed off. The routed tree has
-0.573 ns of skew and 2.885 ns of insertion, but the port registers' mean arrival came
-0.099, 0.058 and 0.031 ns later than release 1.3's at the slow, typical and fast corners,
-over the 0.05 ns that the neighbours' balance allows. The cause is in
-`runs/power_02.rst`, with a routed trial of the settings now on main, which met release
-1.3's mean within 0.025 ns at every corner with 0.575 ns of skew; no full run of them has
-been made yet. The derivative, run in the same way on the same commit, passed
-every sign-off check but the clock slew limit (four clock pins of the rebuilt dwell tree
-at up to 171.8 ps against 150 ps) and drew 75.06 mW against release 1.3's 81.79 mW
-(8.2%), short of the 10% that this work aims at. The 133 MHz round on the new
-`bhs_slice` base drew 70.84 mW (release 1.3 79.09 mW) but left four setup endpoints
-short by up to 0.051 ns (the delay-line read into the filter's tap registers), so it is
-not signed off either.
+Last closing runs on main (clean `make revisions`, 8 threads, sign-off 1.6d), against
+release 1.3 and this work's power bounds (10% below release 1.3):
+
+| revision | commit | sign-off | power on the workload run | skew, insertion (slow) | port registers' mean, slow / typical / fast | setup, hold |
+|---|---|---|---|---|---|---|
+| `bhs_slice` | 5b05918 | SIGNOFF PASS | 67.60 mW (76.12; bound 68.51) | 0.547 ns, 2.872 ns | 2.511 / 1.618 / 1.130 ns | +0.156 ns, +0.071 ns |
+| `bhs_slice_133` | 5b05918 | @@B133S@@ | @@B133P@@ | @@B133C@@ | @@B133M@@ | @@B133T@@ |
+| `bhs_slice_t5` | 60eeb8c | SIGNOFF PASS | 70.14 mW (81.79; bound 73.61) | 0.569 ns, 2.749 ns | 2.354 / 1.517 / 1.056 ns | +0.127 ns, +0.076 ns |
+| `bhs_slice_t5_133` | 60eeb8c | SIGNOFF PASS, ECO 59 of 51,619 cells | 72.85 mW (84.96; bound 76.47) | 0.561 ns, 2.740 ns | 2.352 / 1.516 / 1.055 ns | +0.049 ns, +0.079 ns |
+
+Release 1.3's figures by the same clock check: skew 0.576 and 0.433 ns, insertion 2.933
+and 2.675 ns, port registers' mean 2.509 / 1.632 / 1.155 ns (`bhs_slice`) and 2.354 /
+1.524 / 1.075 ns (`bhs_slice_t5`). @@STATE@@ Release 1.4 itself, one clean
+`make signoff SIGNOFF_FLAGS="--record --release"` in a fresh clone with the views, their
+comparison and read-back and the MD5 list, has not been run.
 
 ## Targets and results
 
