@@ -406,4 +406,6 @@ Power by class against release 1.3:
 
 By unit the ingress fell from 5.84 to 3.49 mW, the router from 5.64 to 2.60 mW and the
 ungated clock tree from 22.40 to 19.36 mW; the lanes stay within 0.21 mW of release 1.3.
-@@B133@@
+
+The 133 MHz round and sign-off of this run had not finished when this record was
+written.

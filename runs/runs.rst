@@ -363,7 +363,16 @@ macros and the tie cells.
      - 0 (router and kit deck)
      - 1966579
      - 51633
-@@MOREROWS@@
+   * - power_03, 5b05918, ``bhs_slice``
+     - GDS, SIGNOFF PASS; own checks pass
+     - 0.156
+     - 0.000
+     - 0.071
+     - 0
+     - 0 (router and kit deck)
+     - 1765176
+     - 44174
+
 The records are ``synth_01.rst`` (cell count against TAPS), ``place_01.rst``,
 ``place_02.rst``, ``place_03.rst``, ``full_01.rst``, ``cts_02.rst`` (tree changes judged
 at global route), ``full_02.rst`` (full_02 and full_03: the reworked tree and the ECO
