@@ -371,6 +371,17 @@ detailed_placement
 # registers that the tree builder left on a branch net, beside the buffers it drives, move to
 # the nearest of those buffers that has room; on a branch net they arrive a stage early and see
 # the slew of its long wire (191 ps at typical on one delay-line register)
+# database objects once each, in the order of their names; sorted by their handles, which name
+# memory addresses, they came in another order on every run, and so did the ids of the objects
+# made after them, which changed the databases' bytes and, downstream, the routing
+proc by_name {objects} {
+  set found {}
+  foreach object $objects {
+    dict set found [$object getName] $object
+  }
+  return [lmap name [lsort [dict keys $found]] {dict get $found $name}]
+}
+
 proc is_clock_buffer {inst} {
   return [string match sg13g2_buf_* [[$inst getMaster] getName]]
 }
@@ -858,7 +869,7 @@ dict for {gate iterms} $tapped_registers {
   }
 }
 set removed 0
-set emptied [lsort -unique $emptied]
+set emptied [by_name $emptied]
 while {[llength $emptied] > 0} {
   set parents {}
   foreach net $emptied {
@@ -874,7 +885,7 @@ while {[llength $emptied] > 0} {
     odb::dbNet_destroy $net
     incr removed
   }
-  set emptied [lsort -unique $parents]
+  set emptied [by_name $parents]
 }
 puts "cts: registers put back behind their gates, $removed tree buffers left without loads removed"
 
@@ -1239,7 +1250,7 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
 # the resizer removes them, since the timer kept pins of cells destroyed here (ORD-2018 in
 # the repair below)
 set unloaded {}
-foreach buffer [lsort -unique $orphans] {
+foreach buffer [by_name $orphans] {
   if {[llength [[[$buffer findITerm X] getNet] getITerms]] == 1} {
     lappend unloaded [$buffer getName]
   }

@@ -409,3 +409,23 @@ ungated clock tree from 22.40 to 19.36 mW; the lanes stay within 0.21 mW of rele
 
 The 133 MHz round and sign-off of this run had not finished when this record was
 written.
+
+Repeatability of the tree stage
+-------------------------------
+
+The derivative's runs on aaefd25 and 60eeb8c routed differently (ECO stage round 0 at
+-1.189 and -1.198 ns) although their tree scripts act the same in the derivative. The
+tree stage run alone twice, with the same script, database, folder and 8 threads
+(cores 7 to 14), wrote databases with different MD5 sums and identical logs; their DEF
+files differ in the order of the supply net's connections, that is in the ids of the
+instances that the script makes. The tree script of this release removed emptied
+tree buffers and orphans in the order of ``lsort -unique`` over their handles, which
+name memory addresses and so change from run to run; the database reuses the ids of
+removed objects, so the ids of the objects made after them changed too, and with them
+the order in which later stages visit those objects. Release 1.3's script removed
+nothing in that way, and its databases repeated byte for byte. The script now takes
+those objects in the order of their names (procedure ``by_name``).
+With that change the same test wrote the same database twice (MD5 cb4cff22c2950005c90927c1d2bae009,
+identical logs). The closing runs in this record were made before the change, so
+their databases cannot be built again byte for byte, and release 1.4 needs closing
+runs of both blocks on a commit that has it.

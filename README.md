@@ -74,11 +74,13 @@ block's runs were made in a second checkout of the repository, from whose folder
 sign-off's lock comparison did not apply and was not run. The 133 MHz round of `bhs_slice` on commit 5b05918 had
 not finished when this was written. On commit e0ad553, whose tree differs only in the
 dwell tree's split leaves, that round closed setup at +0.074 ns and its sign-off failed
-only on the dwell leaf's clock slew that 5b05918 fixes. The two blocks' last runs were
-made on different commits: the tree-script changes after 60eeb8c are switched off in the
-derivative's settings, which the release run's MD5 comparison has to confirm, since the
-derivative's runs on aaefd25 and 60eeb8c routed differently although their scripts
-should act the same. `bhs_slice_t5` misses the derivative's skew aim of 0.55 ns
+only on the dwell leaf's clock slew that 5b05918 fixes. These runs cannot be repeated byte for byte: the tree script
+removed emptied buffers in an order taken from memory addresses, so that two runs of the
+same tree stage wrote different databases and the derivative's runs on aaefd25 and
+60eeb8c routed differently. The script now takes them in the order of their names, and
+two runs of the derivative's tree stage then wrote the same database (`runs/power_03.rst`,
+section Repeatability of the tree stage); both blocks need closing runs on that commit
+before the release run. `bhs_slice_t5` misses the derivative's skew aim of 0.55 ns
 (0.569 ns, within the 0.6 ns cap), and `bhs_slice` its insertion aim of 2.8 ns
 (2.872 ns, within 3.0 ns). Release 1.4 itself, one clean
 `make signoff SIGNOFF_FLAGS="--record --release"` in a fresh clone with the views, their
