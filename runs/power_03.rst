@@ -407,8 +407,12 @@ Power by class against release 1.3:
 By unit the ingress fell from 5.84 to 3.49 mW, the router from 5.64 to 2.60 mW and the
 ungated clock tree from 22.40 to 19.36 mW; the lanes stay within 0.21 mW of release 1.3.
 
-The 133 MHz round and sign-off of this run had not finished when this record was
-written.
+The same run's 133 MHz round read setup +0.084 ns and hold +0.080 ns after its third
+pass and touched 74 of 44,174 cells (0.168%). Sign-off of ``bhs_slice_133`` gave
+**SIGNOFF PASS** (29 passed; rebuilt, levels, faults and record not applicable; lock not
+run from that folder) with setup +0.084 ns, hold +0.081 ns and 70.22 mW on the workload
+run (release 1.3 79.09 mW, -11.2%; this job's bound 71.18 mW), and its own checks passed
+(skew 0.546 ns, insertion 2.872 ns, port registers' mean 2.511 ns at the slow corner).
 
 Repeatability of the tree stage
 -------------------------------

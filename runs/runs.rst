@@ -372,6 +372,15 @@ macros and the tie cells.
      - 0 (router and kit deck)
      - 1765176
      - 44174
+   * - power_03, 5b05918, ``bhs_slice_133``
+     - ECO round 1, GDS, SIGNOFF PASS; own checks pass
+     - 0.084
+     - 0.000
+     - 0.081
+     - 0
+     - 0 (router and kit deck)
+     - 1765722
+     - 44191
 
 The records are ``synth_01.rst`` (cell count against TAPS), ``place_01.rst``,
 ``place_02.rst``, ``place_03.rst``, ``full_01.rst``, ``cts_02.rst`` (tree changes judged

@@ -60,21 +60,18 @@ release 1.3 and this work's power bounds (10% below release 1.3):
 | revision | commit | sign-off | power on the workload run | skew, insertion (slow) | port registers' mean, slow / typical / fast | setup, hold |
 |---|---|---|---|---|---|---|
 | `bhs_slice` | 5b05918 | SIGNOFF PASS | 67.60 mW (76.12; bound 68.51) | 0.547 ns, 2.872 ns | 2.511 / 1.618 / 1.130 ns | +0.156 ns, +0.071 ns |
-| `bhs_slice_133` | 5b05918 | not finished when this was written | | | | |
+| `bhs_slice_133` | 5b05918 | SIGNOFF PASS, ECO 74 of 44,174 cells | 70.22 mW (79.09; bound 71.18) | 0.546 ns, 2.872 ns | 2.511 ns (slow) | +0.084 ns, +0.081 ns |
 | `bhs_slice_133` | e0ad553 | SIGNOFF FAIL on clock slew alone (159.4 ps at one dwell-tree pin), ECO 88 of 44,119 cells | 70.22 mW (79.09; bound 71.18) | 0.484 ns, 2.797 ns (128 MHz tree) | 2.512 / 1.618 / 1.129 ns (128 MHz tree) | +0.074 ns, +0.078 ns |
 | `bhs_slice_t5` | 60eeb8c | SIGNOFF PASS | 70.14 mW (81.79; bound 73.61) | 0.569 ns, 2.749 ns | 2.354 / 1.517 / 1.056 ns | +0.127 ns, +0.076 ns |
 | `bhs_slice_t5_133` | 60eeb8c | SIGNOFF PASS, ECO 59 of 51,619 cells | 72.85 mW (84.96; bound 76.47) | 0.561 ns, 2.740 ns | 2.352 / 1.516 / 1.055 ns | +0.049 ns, +0.079 ns |
 
 Release 1.3's figures by the same clock check: skew 0.576 and 0.433 ns, insertion 2.933
 and 2.675 ns, port registers' mean 2.509 / 1.632 / 1.155 ns (`bhs_slice`) and 2.354 /
-1.524 / 1.075 ns (`bhs_slice_t5`). `bhs_slice` and the derivative's two revisions passed
-sign-off on their last runs, without `--release`, and met this work's power bounds, by
-0.91 mW (`bhs_slice`), 3.47 mW and 3.62 mW; their own checks passed. The four-tap
+1.524 / 1.075 ns (`bhs_slice_t5`). All four revisions passed sign-off on their last runs,
+without `--release`, and met this work's power bounds, by 0.91, 0.96, 3.47 and
+3.62 mW; their own checks passed. The four-tap
 block's runs were made in a second checkout of the repository, from whose folder
-sign-off's lock comparison did not apply and was not run. The 133 MHz round of `bhs_slice` on commit 5b05918 had
-not finished when this was written. On commit e0ad553, whose tree differs only in the
-dwell tree's split leaves, that round closed setup at +0.074 ns and its sign-off failed
-only on the dwell leaf's clock slew that 5b05918 fixes. These runs cannot be repeated byte for byte: the tree script
+sign-off's lock comparison did not apply and was not run. These runs cannot be repeated byte for byte: the tree script
 removed emptied buffers in an order taken from memory addresses, so that two runs of the
 same tree stage wrote different databases and the derivative's runs on aaefd25 and
 60eeb8c routed differently. The script now takes them in the order of their names, and
