@@ -179,7 +179,8 @@ Edges are ``clk_sample`` edges unless stated. A register loaded at edge n holds
 its new value in the cycle after edge n. A word is accepted at edge k when valid
 and ready are both high in the cycle that ends with edge k. The slice holds
 ``sts_data`` and ``sts_last`` stable while ``sts_valid`` is high and the word is
-not accepted. It reads ``cfg_data`` and ``cfg_last`` only at an accepting edge.
+not accepted. While ``sts_valid`` is low, ``sts_last`` is low and ``sts_data`` may
+take any value. It reads ``cfg_data`` and ``cfg_last`` only at an accepting edge.
 
 The following edges are used throughout.
 
@@ -292,7 +293,8 @@ Timing at the ports
      - B + max(L, 32), unless the entry is marked last or is entry 255, or an
        epoch restarts the superframe first
    * - epoch accepted (``tref_epoch`` high at a ``clk_ref`` edge at least 8
-       ``clk_ref`` cycles after the last accepted one)
+       ``clk_ref`` cycles after the last accepted one, unless a reference reset
+       came between them)
      - r
    * - epoch event, last epoch time and epoch count updated
      - E = s1 + 4
@@ -311,7 +313,8 @@ A plan read is started at B + 1 for each boundary B whose dwell is neither marke
 last nor entry 255, and at E + 1 for each epoch after which a plan is active. A
 read due at E + 1 from a boundary at E is replaced by the read of entry 0, so both
 cases give one fetch at E + 5. A read whose address was loaded at E or earlier
-completes, with its ``cfg_ready`` low cycle.
+completes, with its ``cfg_ready`` low cycle. A plan read uses the bank that is
+active just after the edge that loads its address.
 
 
 Formats
@@ -533,8 +536,8 @@ loaded at edge e - 1 or earlier.
      - [31:16] ``epoch_count``, [15:8] zero, [7:0] flags: [0] ``short_dwell``,
        [1] ``dwell_dropped``, [2] ``swap_done``, [7:3] zero.
 
-The filter length field reads ``TAPS`` in a derivative (5 in ``bhs_slice_t5``) and zero
-at ``TAPS`` = 4, so that the released block's status format is unchanged. A host can
+The filter length field reads ``TAPS`` at ``TAPS`` = 3 or 5 (5 in ``bhs_slice_t5``) and
+zero at ``TAPS`` = 4, so that the released block's status format is unchanged. A host can
 tell the coefficient packet format from it.
 
 ``current_entry`` is the index of the entry whose dwell started at the last
@@ -559,9 +562,10 @@ Flags and counters
      - By a snapshot that captured it, and by the sample reset.
    * - ``dwell_dropped``
      - 1
-     - When a lane removes overtaken queue entries, at or before edge S + 3,
-       where S = B + 4 + D is the younger dwell's first read (its ``bf_flip``
-       follows at S + 4). Several lanes or entries in one cycle set it once.
+     - When a lane removes overtaken queue entries, at edge S, where
+       S = B + 4 + D is the younger dwell's first read (its ``bf_flip`` follows
+       at S + 4). A snapshot at S does not show it and one at S + 1 does.
+       Several lanes or entries in one cycle set it once.
      - As above.
    * - ``swap_done``
      - 1
@@ -642,7 +646,9 @@ started (see Timing at the ports).
    * - Ordinary boundary due at E + 1 to E + 31
      - Not taken. The running dwell continues until E + 32.
    * - Plan read in flight at the epoch (address loaded at E or earlier)
-     - Completes, with its ``cfg_ready`` low cycle. Entry 0 replaces its
+     - Completes, with its ``cfg_ready`` low cycle, from the bank that was
+       active just after its address was loaded, so a read loaded at E reads
+       the bank that was active before a swap at E + 1. Entry 0 replaces its
        staged values at E + 4 and its coefficient sets at E + 7, and it is not
        pushed.
    * - Epoch during the hold-off (E + 1 to E + 31)
@@ -693,8 +699,9 @@ started (see Timing at the ports).
      - The packet is lost, ``sts_valid`` is low from just after a, and no packet
        follows the reset unless requested.
    * - Sample reset during an epoch transfer
-     - No epoch event at edges q + 1 to q + 8. An epoch whose flag reaches the
-       detector in reset or in that window is lost.
+     - No epoch event at edges q + 1 to q + 8. An epoch whose event edge E
+       falls from a to q + 8 is lost, and one whose E is q + 9 or later is
+       delivered.
    * - Reference reset during an epoch transfer
      - An epoch whose event edge E is at or before b is delivered. One whose
        event would fall at b + 1 or later is dropped, and none is created.

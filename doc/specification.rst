@@ -414,9 +414,9 @@ Epoch crossing
 --------------
 
 The reference domain samples ``tref_epoch`` at each ``clk_ref`` edge. An epoch
-closer than 8 ``clk_ref`` cycles to the last accepted one is ignored. An accepted
-epoch at edge r loads the held time register with ``tref_time`` and toggles the
-request flag at r.
+closer than 8 ``clk_ref`` cycles to the last accepted one is ignored, unless a
+reference reset came between them. An accepted epoch at edge r loads the held
+time register with ``tref_time`` and toggles the request flag at r.
 
 In the sample domain the flag passes the two-stage synchronizer and two more
 delay stages. The first stage loads at s1, the first ``clk_sample`` edge after r,
@@ -451,9 +451,10 @@ cycles. Each slice starts its superframe at E + 32 of its synchronizer, so the
 four slices start within one sample cycle of each other.
 
 Accepted epochs are at least 8 ``clk_ref`` cycles apart, which is 51 sample
-cycles at 128 MHz and 53 at 133 MHz. A second epoch therefore cannot arrive
-before E + 32. If no plan is active and no swap fires, an epoch only updates the
-last epoch time and the epoch count.
+cycles at 128 MHz and 53 at 133 MHz, and at least 7 across a reference reset
+(section Minimum reset lengths), which is 44 and 46. A second epoch therefore
+cannot arrive before E + 32. If no plan is active and no swap fires, an epoch
+only updates the last epoch time and the epoch count.
 
 
 Configuration and status
