@@ -210,7 +210,9 @@ eco133: $(ECO133)/final.odb $(ECO133)/final.gds
 # everything from a clean build, then sign-off and the project's own checks
 # without stamps every stage runs again, so nothing is deleted while another make may read it
 # then every 133 MHz round in order, its sign-off and its own checks
-# SIGNOFF_FLAGS="--record --release" gives the release run
+# SIGNOFF_FLAGS=--release gives the release run, which compares its figures with
+# runs/signoff.csv; sign-off refuses --record beside --release, so after a change that
+# moves the figures they are recorded first, by signoff run --record in a run of its own
 # the four-tap block's two revisions and the five-tap derivative's build side by side, each
 # with its own cores and log
 SIGNOFF_FLAGS ?= --record
