@@ -37,9 +37,9 @@ beamformer, which balance their clock trees to this slice's insertion delay. The
 slice's tree is built to a budget of 2.5 ns at the slow corner within a cap of
 3.0 ns, with at most 0.6 ns of skew. The neighbours' trees should be balanced to
 the routed figures below and not to the budget. They are the mean arrival of the
-active clock edge at the 878 port registers of ``clk_sample`` (and the 52 of
+active clock edge at the 875 port registers of ``clk_sample`` (and the 52 of
 ``clk_ref``), as sign-off measured it on the extracted layout of each revision with the
-kit's cell library, revision 0.1.4 (run kitlib_01).
+kit's cell library, revision 0.1.4 (run release_1_4).
 
 .. list-table::
    :header-rows: 1
@@ -49,24 +49,23 @@ kit's cell library, revision 0.1.4 (run kitlib_01).
      - ``clk_sample``, 133 MHz (ns)
      - ``clk_ref``, both (ns)
    * - slow (1.08 V, 125 C)
-     - 2.516
-     - 2.512
-     - 0.771
+     - 2.485
+     - 2.486
+     - 0.768
    * - typical (1.20 V, 25 C)
-     - 1.631
-     - 1.629
-     - 0.496
+     - 1.602
+     - 1.602
+     - 0.493
    * - fast (1.32 V, -40 C)
-     - 1.147
-     - 1.145
-     - 0.338
+     - 1.118
+     - 1.119
+     - 0.335
 
-The port registers of ``clk_sample`` lie within 0.179 ns (128 MHz) and 0.185 ns
-(133 MHz) of each other at the slow corner. The platform's copy of the library
-(revision 0.1.3), on which release 1.0 was signed off, put the arrivals 1 to 2 ps
-later. The 133 MHz ECO resized no clock-tree
-cell, and the few picoseconds between the revisions come from clock nets routed
-again.
+The port registers of ``clk_sample`` lie within 0.270 ns of each other at the slow
+corner in both revisions. The ingress and router registers among them hang below clock
+gates on a tree of their own (specification, section Clocking), which sets the spread.
+The 133 MHz ECO resized no clock-tree cell, and the picosecond between the revisions
+comes from clock nets routed again.
 
 ``clk_ref`` (20 MHz) is asynchronous to ``clk_sample`` and reaches only the
 epoch capture. In shift mode both clocks run at 40 ns (25 MHz). The roots of both
@@ -173,9 +172,9 @@ must keep the kit's TM2.bR spacing (5 um between lines where one is wider than
 5 um and they run side by side for over 50 um).
 
 The block's static IR drop is signed off at 3% per rail, measured from its
-TopMetal1 pins. Sign-off read 0.092% at 76.12 mW on the workload run at 128 MHz and
-0.096% at 79.09 mW at 133 MHz (run kitlib_01), so the block takes about 0.1% of the
-supply. The drop in the chip's grid down to those pins adds to it, so the
+TopMetal1 pins. Sign-off read 0.098% (1.18 mV) at 67.59 mW on the workload run at
+128 MHz and 0.101% (1.21 mV) at 70.22 mW at 133 MHz (run release_1_4), so the block
+takes about 0.1% of the supply. The drop in the chip's grid down to those pins adds to it, so the
 chip's budget must hold the chip's share on top of the block's.
 
 
@@ -231,13 +230,13 @@ function are the same. The differences are these.
      - 0.234 ns
    * - cells changed against the 128 MHz database
      -
-     - 47 resized, 14 added (11 hold delay cells, 3 antenna diodes)
+     - 62 resized, 40 moved, 14 added (5 hold delay cells, 9 antenna diodes)
    * - setup and hold slack (sign-off)
-     - +0.158 ns, +0.018 ns
-     - +0.016 ns, +0.026 ns
+     - +0.150 ns, +0.063 ns
+     - +0.081 ns, +0.064 ns
    * - power on the workload run
-     - 76.12 mW
-     - 79.09 mW
+     - 67.59 mW
+     - 70.22 mW
 
 The chip can take either revision into the same place in its floorplan. The 133 MHz
 views must be used with the 133 MHz port budgets.
@@ -316,7 +315,7 @@ Timing models
 -------------
 
 The models give the flat netlist's timing at every port within 20 ps, at every corner
-and in both modes, across their tables (``make views-compare``, run release_1_3). They
+and in both modes, across their tables (``make views-compare``, run release_1_4). They
 are read in pairs, one pair for each corner and mode:
 
 .. code-block:: tcl

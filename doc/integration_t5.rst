@@ -8,8 +8,7 @@ takes the same place between the channelizer and the beamformer. Its outline, it
 coefficient packet and its clock arrivals differ, so it carries its own cell name in
 every view and cannot be placed where the chip expects ``bhs_slice``. What the
 ``bhs_slice`` integration notes say holds for the derivative unless it is given here.
-Both revisions are signed off, and the figures come from release 1.3 (run release_1_3),
-which built the databases of release 1.2 again byte for byte.
+Both revisions are signed off, and the figures come from release 1.4 (run release_1_4).
 
 
 Outline and pins
@@ -51,7 +50,7 @@ Clocks
 
 The neighbours' trees should be balanced to these arrivals, the mean arrival of the
 active edge at the port registers as sign-off measured it on the 128 MHz layout. The
-133 MHz revision keeps the same tree, and its mean arrivals differ by under 1 ps.
+133 MHz revision keeps the same tree, and its mean arrivals differ by at most 2 ps.
 
 .. list-table::
    :header-rows: 1
@@ -60,20 +59,22 @@ active edge at the port registers as sign-off measured it on the 128 MHz layout.
      - ``clk_sample`` (ns)
      - ``clk_ref`` (ns)
    * - slow (1.08 V, 125 C)
-     - 2.371
-     - 0.767
+     - 2.379
+     - 0.769
    * - typical (1.20 V, 25 C)
-     - 1.534
-     - 0.492
+     - 1.533
+     - 0.494
    * - fast (1.32 V, -40 C)
-     - 1.076
-     - 0.335
+     - 1.067
+     - 0.337
 
-``clk_sample`` arrives about 0.15 ns earlier than in ``bhs_slice`` at the slow corner,
+``clk_sample`` arrives about 0.11 ns earlier than in ``bhs_slice`` at the slow corner,
 since the derivative's trunk has three buffers where the four-tap block's has five. Its
-insertion delay is 2.675 ns and its skew 0.433 ns over all sinks at the slow corner,
-within the caps of 3.0 ns and 0.6 ns and the derivative's aims of 2.8 ns and 0.55 ns.
-The spread at the port registers is 0.183 ns (slow).
+insertion delay is 2.738 ns and its skew 0.557 ns over all sinks at the slow corner,
+within the caps of 3.0 ns and 0.6 ns and the insertion aim of 2.8 ns; the skew misses
+the derivative's aim of 0.55 ns by 0.007 ns. The spread at the port registers is
+0.329 ns (slow), since the ingress and router registers among them hang below clock
+gates on a tree of their own.
 
 
 Port budgets
@@ -107,16 +108,17 @@ revision that the chip runs.
      - 20.0
      - 20.0
 
-The tightest port path at 128 MHz is the status stream's ``sts_ready`` into the status
-word registers, with +0.131 ns at the slow corner. At 133 MHz the five worst setup paths
-are plan macro reads inside the block (+0.088 ns), and every port path keeps more.
+The worst setup path at 128 MHz is a plan macro read into the dwell unit, with
++0.158 ns at the slow corner, and at 133 MHz a delay-line read into a filter tap
+register (+0.081 ns); no port path has less.
 
 
 Power
 =====
 
-Sign-off read 81.79 mW on the workload run at 128 MHz and 84.96 mW at 133 MHz, and a
-static IR drop of 0.090% (1.08 mV) at 128 MHz and 0.094% (1.13 mV) at 133 MHz from the TopMetal1 pins. The supply
+Sign-off read 70.13 mW on the workload run at 128 MHz and 72.84 mW at 133 MHz, and a
+static IR drop of 0.075% (0.90 mV) at 128 MHz and 0.078% (0.94 mV) at 133 MHz from the
+TopMetal1 pins. The supply
 straps have the same width and pitch as in ``bhs_slice``, 29 VDD and 30 VSS pins across
 the wider die.
 
@@ -134,21 +136,21 @@ pins, macros, power grid and clock tree.
      - 128 MHz
      - 133 MHz
    * - setup slack, slow corner (sign-off)
-     - +0.131 ns
-     - +0.088 ns
+     - +0.158 ns
+     - +0.081 ns
    * - hold slack, fast corner (sign-off)
-     - +0.055 ns
-     - +0.062 ns
+     - +0.040 ns
+     - +0.050 ns
    * - clock insertion and skew, slow corner
-     - 2.675 ns, 0.433 ns
-     - 2.668 ns, 0.426 ns
+     - 2.738 ns, 0.557 ns
+     - 2.734 ns, 0.553 ns
    * - cells changed against the 128 MHz database
      -
-     - 36 of 50,439 (0.071%): 26 resized, 10 added (hold delay cells and antenna
-       diodes), 17 moved
+     - 71 of 51,586 (0.138%): 35 resized, 36 added (22 hold delay cells and 14
+       antenna diodes), 20 moved
    * - power on the workload run
-     - 81.79 mW
-     - 84.96 mW
+     - 70.13 mW
+     - 72.84 mW
 
 
 Views
@@ -159,7 +161,7 @@ Views
 abstract LEF with pins, obstructions and the TopMetal1 straps, a late and an early
 Liberty timing model for each corner and mode (``bhs_slice_t5_slow_func_late.lib`` and
 so on), SPEF at the slow, typical and fast corners, the netlist with and without supply
-pins, and the SDC of the ``func`` and ``shift`` modes. ``runs/views_1_3.txt`` lists every
+pins, and the SDC of the ``func`` and ``shift`` modes. ``runs/views_1_4.txt`` lists every
 file with its size and MD5 sum.
 
 The models are built, read and bounded as those of the four-tap block

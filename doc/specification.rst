@@ -872,13 +872,13 @@ saved 6 mW of clock power on a trial tree of the four-tap block but added 0.1 to
 of skew, so its leaves stay as they were (run power_02). The derivative, whose skew had
 more room, takes leaves of ``sg13g2_buf_8`` (section Five-tap derivative, Clock budget).
 
-On the closing runs of release 1.4 (run power_03) the workload drew 67.60 mW in
-``bhs_slice`` on commit 5b05918 (-11.2%) and 70.14 mW in ``bhs_slice_t5`` on commit
-60eeb8c (-14.2%). By class, in ``bhs_slice``: ungated leaf buffers 8.95 mW (11.52),
+Release 1.4 draws 67.59 mW in ``bhs_slice`` (-11.2%), 70.22 mW at 133 MHz (-11.2%),
+70.13 mW in ``bhs_slice_t5`` (-14.3%) and 72.84 mW at 133 MHz (-14.3%) (run
+release_1_4). By class, in ``bhs_slice``: ungated leaf buffers 8.95 mW (11.52),
 branch and trunk buffers 10.41 mW (10.88), port registers 3.19 mW (5.85), pipeline and
 other registers 14.79 mW (16.95), other logic 1.88 mW (2.93), while the buffers below
-clock gates and the 40 new gates added 0.48 mW. In ``bhs_slice_t5`` the leaf buffers
-fell from 12.68 to 6.15 mW. The 20.57 mW of the SRAM macros is unchanged.
+clock gates and the 40 new gates added 0.47 mW. In ``bhs_slice_t5`` the leaf buffers
+draw 6.14 mW (12.68). The SRAM macros' 20.57 mW is unchanged.
 
 Power grid
 ==========
@@ -1055,21 +1055,22 @@ repaired by sizing and pin swaps alone and hold by delay cells beside their load
 Every cell that a round does not change is locked during legalisation. Clock-tree
 cells may be resized only while the tree stays within its caps of section Clocking.
 
-Round 1 sized 47 cells on the delay-line read paths into the filter's tap registers
-and on the epoch time into the plan store, and added 11 hold delay cells and 3
-antenna diodes (run eco133_01). One round reached the target, and signed off on the
-kit's library it keeps +0.016 ns of setup and +0.026 ns of fast-corner hold (run
-kitlib_01). A round reads its constraints before the parasitics, so its port budgets count
-from another reference register than sign-off's, and its fast-corner hold reads 0.051 ns
-higher on the same database. The rounds' own targets in ``eco/settings.tcl`` add that
-difference.
+Round 1 sizes cells and swaps pins on the failing paths, adds hold delay cells, routes
+the changed nets again, and then reads slack, slew and capacitance on its own
+extraction, repairing and rerouting again up to three times until nothing misses. It
+reads the constraints again after each extraction, so that its port budgets count from
+the reference register that sign-off picks on extracted wires; its fast-corner hold
+target in ``eco/settings.tcl`` keeps 0.051 ns above zero. In release 1.4 the round
+resized 62 cells, moved 40 and added 5 hold delay cells and 9 antenna diodes, 76 of
+44,153 cells (0.172%), and ``bhs_slice_133`` signed off with +0.081 ns of setup and
++0.064 ns of fast-corner hold (run release_1_4).
 
 
 Five-tap derivative
 ===================
 
 ``bhs_slice_t5`` is the block built with ``TAPS`` = 5. Its RTL, flow scripts and ECO
-scripts are those of ``bhs_slice`` (five scripts with a patch, see Build), and its
+scripts are those of ``bhs_slice`` (two scripts with a patch, see Build), and its
 ports, pin edges and pin order are the same. It takes the same way to sign-off, at
 128 MHz on its routed database and at 133 MHz after a timing ECO under the same rules.
 The four-tap block stays as released.
@@ -1130,7 +1131,7 @@ all carry ``bhs_slice_t5``. ``make VARIANT=t5`` builds the derivative into
 (and a file of the same name in ``eco/t5`` after ``eco/settings.tcl``, where there is
 one), and links ``bhs_slice_t5``. Where the derivative needs other code, its folder holds
 a patch on the released script, which make applies to a copy in ``build/t5/patched``
-and the derivative runs in place of the released script. There are five. Placement
+and the derivative runs in place of the released script. There are two. Placement
 repair buffers the coefficient macros' distant read-data pins (``flow/t5/repair.patch``,
 see Coefficient read data). The tree script hangs the SRAM clock pins only on leaves of
 the register tree (run t5_tree_01, ``flow/t5/cts.patch``). Rebuilding gated trees by
@@ -1142,13 +1143,10 @@ through the timer, since the database does not find an escaped name, and reads t
 constraints again after each extraction, so that its port budgets count from the
 reference register that sign-off picks on extracted wires. The 133 MHz round reads slack,
 slew and capacitance on its own extraction after it reroutes and repairs what misses before
-it writes the database. These three began as the derivative's patches and are in the
-four-tap scripts since release 1.4, whose first full run missed sign-off by 0.025 ns at a
-configuration input that the flow's ECO stage had read at +0.151 ns. Up to release 1.3 the four-tap stages hashed exactly the
-inputs of release 1.1, so that a change made for the derivative rebuilt none of them.
-The power recovery of release 1.4 changed the shared RTL, the four-tap tree script and
-its settings, so that rule no longer holds, and release 1.4's closing run is the
-reference for the MD5 sums of both blocks. The derivative's test cases lie in
+it writes the database. These three are in the shared scripts, so both blocks run
+them. Release 1.4 changed the shared RTL, the four-tap tree script and its settings, so
+a change made for the derivative may now rebuild the four-tap stages, and run
+release_1_4 is the reference for the MD5 sums of both blocks. The derivative's test cases lie in
 ``tests/cases/t5``.
 
 Synthesis maps the derivative's logic at 7.519 ns, the period that its frozen netlist
@@ -1356,10 +1354,9 @@ are fixed at their cause in the signed-off revisions below.
 Signed-off revisions
 --------------------
 
-Release 1.2 (run release_1_2) built both revisions from a clean checkout. Each passed
-every check of sign-off with the release bars on its own figures, and the project's own
-checks. Release 1.3 (run release_1_3) built both again byte for byte, with the same
-verdicts and figures.
+Release 1.4 (run release_1_4) built both revisions from a clean clone with the power
+recovery. Each passed every check of sign-off with the release bars on its own
+recorded figures, and the project's own checks.
 
 .. list-table::
    :header-rows: 1
@@ -1369,32 +1366,32 @@ verdicts and figures.
      - 128 MHz
      - 133 MHz, ECO round 1
    * - setup slack, slow corner
-     - +0.131 ns (``sts_ready`` input)
-     - +0.088 ns (plan macro read)
+     - +0.158 ns (plan macro read)
+     - +0.081 ns (delay-line read into a filter tap)
    * - hold slack, fast corner
-     - +0.055 ns (plan macro address)
-     - +0.062 ns (plan macro address)
+     - +0.040 ns (filter product into a coefficient register's scan input)
+     - +0.050 ns (coefficient macro address)
    * - clock insertion and skew, slow corner
-     - 2.675 ns, 0.433 ns
-     - 2.668 ns, 0.426 ns
+     - 2.738 ns, 0.557 ns
+     - 2.734 ns, 0.553 ns
    * - worst SRAM output, slow corner
-     - 19.57 fF (plan macro), 13.62 fF (coefficient macro)
-     - 19.76 fF (plan macro), 13.62 fF (coefficient macro)
+     - 45.37 fF (plan macro), 16.39 fF (coefficient macro)
+     - 48.43 fF (plan macro), 16.39 fF (coefficient macro)
    * - worst cell output capacitance, slow corner
      - 295.6 fF against 300 fF
-     - 298.0 fF against 300 fF
+     - 295.6 fF against 300 fF
    * - utilization at the floorplan, final
-     - 52.98%, 58.47%
-     - 52.98%, 58.47%
+     - 53.13%, 59.10%
+     - 53.13%, 59.12%
    * - power on the workload run
-     - 81.79 mW
-     - 84.96 mW
+     - 70.13 mW
+     - 72.84 mW
    * - static IR drop, VDD
-     - 0.090% (1.08 mV)
-     - 0.094% (1.13 mV)
+     - 0.075% (0.90 mV)
+     - 0.078% (0.94 mV)
    * - instances touched by the ECO
      -
-     - 0.071% (36 of 50,439)
+     - 0.138% (71 of 51,586)
 
 Hand-off views
 ==============
@@ -1593,21 +1590,21 @@ estimates.
      - place_03
    * - utilization at the floorplan
      - 53%
-     - 53.00%
-     - place_03, floorplan check
+     - 53.19% with the clock gates of release 1.4 (53.00% before)
+     - release_1_4 (place_03 before), utilization check
    * - ``clk_sample`` insertion delay, slow corner
      - 2.5 ns budget, at most 3.0 ns
-     - 2.933 ns routed and extracted (2.543 ns mean); 2.929 ns at 133 MHz
-     - full_06, release_1_0 and release_1_1, clock check
+     - 2.857 ns routed and extracted (2.511 ns mean); 2.853 ns at 133 MHz
+     - release_1_4, clock check
    * - ``clk_sample`` skew, slow corner
      - 0.45 ns aim, at most 0.6 ns
-     - 0.576 ns over all sinks, routed and extracted; 0.583 ns at 133 MHz
-     - full_06, release_1_0 and release_1_1, clock check
+     - 0.532 ns over all sinks, routed and extracted; 0.527 ns at 133 MHz
+     - release_1_4, clock check
    * - ``scan_en`` settling, slow corner
      - one sample period
-     - 2.676 ns (+4.621 ns of slack); ``scan_mode`` 4.319 ns through the reset tree;
-       at 133 MHz 2.672 ns (+4.333 ns)
-     - full_06, release_1_0 and release_1_1, scan control check
+     - 2.526 ns (+4.768 ns of slack); ``scan_mode`` 4.133 ns through the reset tree;
+       at 133 MHz 2.577 ns (+4.413 ns)
+     - release_1_4, scan control check
    * - setup slack of the SRAM read paths, 7.8125 ns
      - about 1.5 ns
      - +0.212 ns on the platform's copy of the library (full_06); on the kit's library
@@ -1616,19 +1613,18 @@ estimates.
      - full_06 and kitlib_01, sign-off
    * - setup slack, routed, 7.8125 ns and 7.519 ns
      - 0 ns or better
-     - +0.158 ns at 7.8125 ns; +0.016 ns at 7.519 ns after ECO round 1 (on the
-       platform's copy of the library +0.212 and +0.062 ns)
-     - kitlib_01 and release_1_1 (full_06, eco133_01 and release_1_0 before), sign-off
+     - +0.150 ns at 7.8125 ns; +0.081 ns at 7.519 ns after ECO round 1
+     - release_1_4 (full_06, eco133_01, kitlib_01 and release_1_0 to release_1_3
+       before), sign-off
    * - hold slack, routed, slow and fast corners
      - 0 ns or better
-     - +0.257 ns slow, +0.114 ns typical, +0.018 ns fast; at 133 MHz +0.252, +0.119
-       and +0.026 ns (on the platform's copy of the library +0.308, +0.169, +0.064 and
-       +0.304, +0.168, +0.070 ns)
-     - kitlib_01 and release_1_1 (full_06 and release_1_0 before), sign-off
+     - +0.175 ns slow, +0.116 ns typical, +0.063 ns fast; at 133 MHz +0.176, +0.118
+       and +0.064 ns
+     - release_1_4 (full_06, kitlib_01 and release_1_0 to release_1_3 before), sign-off
    * - static IR drop, VDD and VSS
      - at most 3%
-     - 0.092% at 76.12 mW; at 133 MHz 0.096% at 79.09 mW
-     - kitlib_01 and release_1_1, sign-off
+     - 0.098% at 67.59 mW; at 133 MHz 0.101% at 70.22 mW
+     - release_1_4, sign-off
    * - die area
      - at most 3,075,050 um²
      - 3,075,045 um²
@@ -1647,5 +1643,5 @@ estimates.
      - full_06, sign-off bench (+test=workload)
    * - instances touched by the 133 MHz ECO
      - at most 3%
-     - 0.140% (61 of 43,567 cells: 14 added, 47 resized, 32 moved, each counted once)
-     - eco133_01, release_1_0 and release_1_1, ECO touch check
+     - 0.172% (76 of 44,153 cells: 14 added, 62 resized, 40 moved, each counted once)
+     - release_1_4, ECO touch check

@@ -381,6 +381,44 @@ macros and the tie cells.
      - 0 (router and kit deck)
      - 1765722
      - 44191
+   * - release_1_4, ``bhs_slice``
+     - GDS, SIGNOFF PASS with --release after a --record run; own checks pass
+     - 0.150
+     - 0.000
+     - 0.063
+     - 0
+     - 0 (router and kit deck)
+     - 1765074
+     - 44153
+   * - release_1_4, ``bhs_slice_133``
+     - ECO round 1, GDS, SIGNOFF PASS with --release after a --record run; own checks
+       pass
+     - 0.081
+     - 0.000
+     - 0.064
+     - 0
+     - 0 (router and kit deck)
+     - 1765563
+     - 44167
+   * - release_1_4, ``bhs_slice_t5``
+     - GDS, SIGNOFF PASS with --release after a --record run; own checks pass
+     - 0.158
+     - 0.000
+     - 0.040
+     - 0
+     - 0 (router and kit deck)
+     - 1965928
+     - 51586
+   * - release_1_4, ``bhs_slice_t5_133``
+     - ECO round 1, GDS, SIGNOFF PASS with --release after a --record run; own checks
+       pass
+     - 0.081
+     - 0.000
+     - 0.050
+     - 0
+     - 0 (router and kit deck)
+     - 1966505
+     - 51622
 
 The records are ``synth_01.rst`` (cell count against TAPS), ``place_01.rst``,
 ``place_02.rst``, ``place_03.rst``, ``full_01.rst``, ``cts_02.rst`` (tree changes judged
@@ -408,11 +446,13 @@ the new timing models, their comparison and read-back), and for the hand-off vie
 power recovery ``power_01.rst`` (the breakdown of release 1.3 by class and unit) and
 ``power_02.rst`` (the tree for the ingress and router gates, its trials at the tree stage
 and the routed trial) and ``power_03.rst`` (the closing runs, the configuration input,
-the SRAM clock buffers, the derivative's tree and the leaf span). The power_02 row holds the flow's own figures after detailed
+the SRAM clock buffers, the derivative's tree and the leaf span), and
+``release_1_4.rst`` (all four revisions of the power recovery from a clean clone, with
+the release bars, power by class and unit against release 1.3, the views, their
+comparison and read-back, and ``views_1_4.txt``). The power_02 row holds the flow's own figures after detailed
 routing, on global-route parasitics.
 The t5_tree_01 row holds the flow's own figures on global-route parasitics after
 detailed routing. The rows of the full runs hold sign-off's figures of the extracted layout (slow corner setup, worst hold of any
 corner), and their cell count is sign-off's placed cells (no fill or tap cells).
-``signoff.csv`` is written by ``signoff run --record`` and holds the figures of kitlib_01
-for both revisions of ``bhs_slice`` and of release_1_2 for both revisions of
-``bhs_slice_t5``.
+``signoff.csv`` is written by ``signoff run --record`` and holds the figures of
+release_1_4 for all four revisions.

@@ -30,88 +30,88 @@ the picosecond, so each row gives both.
    * - ``bhs_slice`` 128
      - slow
      - 11828 / 11828
-     - +0.006 (``tref_time[16]``)
+     - +0.006 (``tref_epoch``)
      - +0.006 (``scan_out[8]``)
      - +0.004 (``scan_out[8]``)
    * - ``bhs_slice`` 128
      - typical
      - 11828 / 11828
-     - +0.005 (``tref_time[16]``)
+     - +0.005 (``tref_epoch``)
      - +0.005 (``scan_out[8]``)
      - +0.004 (``scan_out[8]``)
    * - ``bhs_slice`` 128
      - fast
      - 11828 / 11828
-     - +0.004 (``tref_time[18]``)
+     - +0.004 (``tref_epoch``)
      - +0.004 (``scan_out[8]``)
      - +0.003 (``scan_out[8]``)
    * - ``bhs_slice`` 133
      - slow
      - 11828 / 11828
-     - +0.006 (``tref_time[16]``)
+     - +0.006 (``tref_epoch``)
      - +0.006 (``scan_out[8]``)
      - +0.004 (``scan_out[8]``)
    * - ``bhs_slice`` 133
      - typical
      - 11828 / 11828
-     - +0.005 (``tref_time[16]``)
+     - +0.005 (``tref_epoch``)
      - +0.005 (``scan_out[8]``)
-     - +0.004 (``scan_out[8]``)
+     - +0.003 (``scan_out[8]``)
    * - ``bhs_slice`` 133
      - fast
      - 11828 / 11828
-     - +0.004 (``tref_time[18]``)
+     - +0.004 (``tref_epoch``)
      - +0.004 (``scan_out[8]``)
      - +0.003 (``scan_out[8]``)
    * - ``bhs_slice_t5`` 128
      - slow
      - 11828 / 11828
-     - +0.006 (``scan_in[8]``)
-     - +0.006 (``scan_out[8]``)
-     - +0.004 (``scan_out[8]``)
+     - +0.007 (``tref_time[22]``)
+     - +0.007 (``scan_out[8]``)
+     - +0.005 (``scan_out[8]``)
    * - ``bhs_slice_t5`` 128
      - typical
      - 11828 / 11828
-     - +0.005 (``tref_time[23]``)
-     - +0.005 (``scan_out[8]``)
-     - +0.003 (``scan_out[8]``)
+     - +0.006 (``tref_time[38]``)
+     - +0.006 (``scan_out[8]``)
+     - +0.004 (``scan_out[8]``)
    * - ``bhs_slice_t5`` 128
      - fast
      - 11828 / 11828
-     - +0.004 (``tref_time[45]``)
-     - +0.004 (``scan_out[8]``)
+     - +0.005 (``tref_time[22]``)
+     - +0.005 (``scan_out[8]``)
      - +0.003 (``scan_out[8]``)
    * - ``bhs_slice_t5`` 133
      - slow
      - 11828 / 11828
-     - +0.006 (``scan_in[8]``)
-     - +0.006 (``scan_out[8]``)
-     - +0.004 (``scan_out[8]``)
+     - +0.007 (``tref_time[29]``)
+     - +0.007 (``scan_out[8]``)
+     - +0.005 (``scan_out[8]``)
    * - ``bhs_slice_t5`` 133
      - typical
      - 11828 / 11828
-     - +0.005 (``tref_time[23]``)
-     - +0.005 (``scan_out[8]``)
-     - +0.003 (``scan_out[8]``)
+     - +0.006 (``tref_time[33]``)
+     - +0.006 (``scan_out[8]``)
+     - +0.004 (``scan_out[8]``)
    * - ``bhs_slice_t5`` 133
      - fast
      - 11828 / 11828
-     - +0.004 (``tref_time[45]``)
-     - +0.004 (``scan_out[8]``)
+     - +0.005 (``tref_time[39]``)
+     - +0.005 (``scan_out[8]``)
      - +0.003 (``scan_out[8]``)
 
-The differences run from -0.004 ns (``tref_epoch`` setup in ``bhs_slice`` 128, slow
-corner, low point) to +0.006 ns. What is left comes from the table's interpolation and
+The differences run from -0.005 ns (``scan_in`` setup in ``bhs_slice_t5`` 128, slow
+corner, low point) to +0.007 ns. What is left comes from the table's interpolation and
 from the model side, where each input's net is a lumped pin capacitance at the driver.
-In all, 283,872 figures were compared. These figures are those of run release_1_3 on
-commit 8da0060: ``make views-compare-record`` in the release run's clone, on the views
-that ``make views`` built there from the release databases, took 1,397 s for both
-blocks side by side (393 to 488 s a case, four cases at a time on each block's eight
-cores). The trial on commit 0ccd45f, on the same databases in the working build, gave
-the same largest difference in every row.
+In all, 283,872 figures were compared. These figures are those of run release_1_4 on
+commit 4d97539: ``make views-compare-record`` in the release run's clone, on the views
+that ``make views`` built there from the release databases, took 2,185 s for both
+blocks side by side, four cases at a time on each block's eight cores, while the
+derivative's sign-off runs shared the machine. Release 1.3's comparison (run
+release_1_3, commit 8da0060) had its largest difference at +0.006 ns.
 
 ``make views-compare-selftest`` in the same clone ran the comparison on its six bad
-inputs, on ``bhs_slice`` 128 at the slow corner, and rejected each of them (585 s):
+inputs, on ``bhs_slice`` 128 at the slow corner, and rejected each of them (1,085 s):
 a model with one output's late arcs 50 ps later, models without one pin, a table line
 of an unknown form, a view folder without its SPEF, a model whose early arcs at one
 output are its late ones, and models written without the block's variation. It was not

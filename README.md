@@ -14,7 +14,7 @@ epoch. The block holds about 32,000 cells and 12 SRAM macros, and is signed off 
 Final layout of the 128 MHz revision: the four lanes with their delay-line and
 coefficient macros, path 0 to the north, the plan macros in the south band, the clock
 trunk up the middle channel and the TopMetal1 supply straps. The 133 MHz revision differs
-from it in 61 cells.
+from it in 76 cells.
 
 ![placement of bhs_slice by unit](runs/final_units.png)
 
@@ -30,92 +30,63 @@ rises from the `clk_sample` pin up the channel between the delay-line and coeffi
 macros. Cells without a hierarchical name take the unit of the cells they drive, and the
 clock and scan-enable buffers are grey.
 
-This is release 1.3. It holds the four-tap block `bhs_slice` at 128 MHz and its 133 MHz
+This is release 1.4. It holds the four-tap block `bhs_slice` at 128 MHz and its 133 MHz
 revision `bhs_slice_133`, and the five-tap derivative `bhs_slice_t5` with its 133 MHz
-revision `bhs_slice_t5_133`, with the databases of release 1.2 and new timing models.
-Each revision's models, a late and an early one for each corner and mode, give the flat
-netlist's timing at every port within 0.006 ns across their tables
-(`runs/views_compare.rst`). All figures come from run release_1_3 on commit 8da0060, a
-clean `make signoff SIGNOFF_FLAGS=--release` in a fresh clone that gave SIGNOFF PASS for
-all four revisions and built every database of release 1.2 again byte for byte, followed
-by the views, their comparison and their read-back in the same clone
-(`runs/release_1_3.rst`).
+revision `bhs_slice_t5_133`. Release 1.4 cuts the workload power by 11 to 14% against
+release 1.3: clock gates on the 480 ingress registers, one per sub-channel, and on the
+320 router quarter registers, one per path and quarter, open only for the routes in use
+(specification, section Ingress and router clock gates); the clock tree takes those
+registers' part off the shared stages, and the four-tap block's rebuilt leaves span at
+most 300 um (section Clocking). All figures come from run release_1_4 on commit 4d97539:
+a clean build of all four revisions in a fresh clone, with every own check passed, then
+in the same clone `signoff run --record` and `signoff run --release` for each revision,
+which gave SIGNOFF PASS with the release bars for all four, followed by the views, their
+comparison and their read-back (`runs/release_1_4.rst`). Commits after 4d97539 change
+only documents, run records and a Makefile comment.
 
-## Release 1.4 in progress on main
+| revision | power on the workload run, release 1.3 | release 1.4 | change |
+|---|---|---|---|
+| `bhs_slice` | 76.12 mW | 67.59 mW | -11.2% |
+| `bhs_slice_133` | 79.09 mW | 70.22 mW | -11.2% |
+| `bhs_slice_t5` | 81.79 mW | 70.13 mW | -14.3% |
+| `bhs_slice_t5_133` | 84.96 mW | 72.84 mW | -14.3% |
 
-Release 1.3 (commit 8da0060, run release_1_3) is the signed-off design, and the table
-below gives its figures. Main holds the power recovery for release 1.4, which is not yet
-released: clock gates on the 480 ingress registers, one per sub-channel, and on the
-320 router quarter registers, one per path and quarter, which open only for the routes
-in use (specification, section Ingress and router clock gates), a clock tree that takes
-those registers' part off the shared stages (section Clocking), and the case run
-`gating` with a router assertion that no gate opens without a route. The breakdown of
-release 1.3's power that ranked the ingress and router first is `runs/power_01.rst`; the
-tree's trials are in `runs/power_02.rst`, and the closing runs of this work, with the
-causes of what the earlier ones missed, in `runs/power_03.rst`.
-
-Last closing runs on main (clean `make revisions`, 8 threads, sign-off 1.6d), against
-release 1.3 and this work's power bounds (10% below release 1.3):
-
-| revision | commit | sign-off | power on the workload run | skew, insertion (slow) | port registers' mean, slow / typical / fast | setup, hold |
-|---|---|---|---|---|---|---|
-| `bhs_slice` | 5b05918 | SIGNOFF PASS | 67.60 mW (76.12; bound 68.51) | 0.547 ns, 2.872 ns | 2.511 / 1.618 / 1.130 ns | +0.156 ns, +0.071 ns |
-| `bhs_slice_133` | 5b05918 | SIGNOFF PASS, ECO 74 of 44,174 cells | 70.22 mW (79.09; bound 71.18) | 0.546 ns, 2.872 ns | 2.511 ns (slow) | +0.084 ns, +0.081 ns |
-| `bhs_slice_133` | e0ad553 | SIGNOFF FAIL on clock slew alone (159.4 ps at one dwell-tree pin), ECO 88 of 44,119 cells | 70.22 mW (79.09; bound 71.18) | 0.484 ns, 2.797 ns (128 MHz tree) | 2.512 / 1.618 / 1.129 ns (128 MHz tree) | +0.074 ns, +0.078 ns |
-| `bhs_slice_t5` | 60eeb8c | SIGNOFF PASS | 70.14 mW (81.79; bound 73.61) | 0.569 ns, 2.749 ns | 2.354 / 1.517 / 1.056 ns | +0.127 ns, +0.076 ns |
-| `bhs_slice_t5_133` | 60eeb8c | SIGNOFF PASS, ECO 59 of 51,619 cells | 72.85 mW (84.96; bound 76.47) | 0.561 ns, 2.740 ns | 2.352 / 1.516 / 1.055 ns | +0.049 ns, +0.079 ns |
-
-Release 1.3's figures by the same clock check: skew 0.576 and 0.433 ns, insertion 2.933
-and 2.675 ns, port registers' mean 2.509 / 1.632 / 1.155 ns (`bhs_slice`) and 2.354 /
-1.524 / 1.075 ns (`bhs_slice_t5`). All four revisions passed sign-off on their last runs,
-without `--release`, and met this work's power bounds, by 0.91, 0.96, 3.47 and
-3.62 mW; their own checks passed. The four-tap
-block's runs were made in a second checkout of the repository, from whose folder
-sign-off's lock comparison did not apply and was not run. These runs cannot be repeated byte for byte: the tree script
-removed emptied buffers in an order taken from memory addresses, so that two runs of the
-same tree stage wrote different databases and the derivative's runs on aaefd25 and
-60eeb8c routed differently. The script now takes them in the order of their names, and
-two runs of the derivative's tree stage then wrote the same database (`runs/power_03.rst`,
-section Repeatability of the tree stage); both blocks need closing runs on that commit
-before the release run. `bhs_slice_t5` misses the derivative's skew aim of 0.55 ns
-(0.569 ns, within the 0.6 ns cap), and `bhs_slice` its insertion aim of 2.8 ns
-(2.872 ns, within 3.0 ns). Release 1.4 itself, one clean
-`make signoff SIGNOFF_FLAGS="--record --release"` in a fresh clone with the views, their
-comparison and read-back and the MD5 list, has not been run.
+In `bhs_slice` the ingress fell from 5.84 to 3.49 mW, the router from 5.64 to 2.60 mW
+and the ungated clock tree from 22.40 to 19.35 mW; the SRAM macros' 20.57 mW is the
+function's own (`runs/release_1_4.rst`, by class and by unit; `runs/power_01.rst` to
+`runs/power_03.rst`, the breakdown, the trials and the closing runs).
 
 ## Targets and results
 
 | target | limit | `bhs_slice` | `bhs_slice_133` | `bhs_slice_t5` | `bhs_slice_t5_133` |
 |---|---|---|---|---|---|
-| sample clock, slow corner with OCV | 7.8125 ns, then 7.519 ns | setup +0.158 ns | setup +0.016 ns | setup +0.131 ns | setup +0.088 ns |
-| hold, every corner | no violation | +0.018 ns (fast) | +0.026 ns (fast) | +0.055 ns (fast) | +0.062 ns (fast) |
-| clock insertion, slow corner | 3.0 ns or less (derivative's aim 2.8 ns) | 2.933 ns | 2.929 ns | 2.675 ns | 2.668 ns |
-| clock skew, slow corner | 0.6 ns or less (derivative's aim 0.55 ns) | 0.576 ns | 0.583 ns | 0.433 ns | 0.426 ns |
-| worst SRAM output, slow corner | 64 fF | 45.37 fF | 45.37 fF | 19.57 fF | 19.76 fF |
-| instances touched by the ECO | 3% or less | | 0.140% (61 of 43,567) | | 0.071% (36 of 50,439) |
+| sample clock, slow corner with OCV | 7.8125 ns, then 7.519 ns | setup +0.150 ns | setup +0.081 ns | setup +0.158 ns | setup +0.081 ns |
+| hold, every corner | no violation | +0.063 ns (fast) | +0.064 ns (fast) | +0.040 ns (fast) | +0.050 ns (fast) |
+| clock insertion, slow corner | 3.0 ns or less (aim 2.8 ns) | 2.857 ns | 2.853 ns | 2.738 ns | 2.734 ns |
+| clock skew, slow corner | 0.6 ns or less (derivative's aim 0.55 ns) | 0.532 ns | 0.527 ns | 0.557 ns | 0.553 ns |
+| worst SRAM output, slow corner | 64 fF | 39.11 fF | 39.09 fF | 45.37 fF | 48.43 fF |
+| instances touched by the ECO | 3% or less | | 0.172% (76 of 44,153) | | 0.138% (71 of 51,586) |
 | outline | die at most 3,075,050 and 3,407,450 um2 | 3,075,045 um2 | frozen | 3,407,443 um2 | frozen |
-| cells | about 32,000 at TAPS = 4, about 36,500 at TAPS = 5 | 31,926 logic cells | the same netlist | 37,774 logic cells | the same netlist |
+| cells | about 32,000 at TAPS = 4, about 36,500 at TAPS = 5 | 32,407 logic cells | the same netlist | 38,209 logic cells | the same netlist |
 | SRAMs | 12 | 12 | 12, frozen | 12 | 12, frozen |
-| utilization | 53% at the floorplan | 53.00%, 58.65% final | 58.67% final | 52.98%, 58.47% final | 58.47% final |
+| utilization | 53% at the floorplan | 53.19%, 58.88% final | 58.89% final | 53.13%, 59.10% final | 59.12% final |
 | throughput | 1 sample per cycle per path | 1.0 | 1.0 | 1.0 | 1.0 |
 | latency | 11 + D cycles or fewer | 8 + D | 8 + D | 8 + D | 8 + D |
-| power on the workload run | | 76.12 mW | 79.09 mW | 81.79 mW | 84.96 mW |
-| static IR drop | 3% per rail | 0.092% | 0.096% | 0.090% | 0.094% |
-| DRC, LVS | clean, no waiver | clean | clean | clean, extra rules clean | clean, extra rules clean |
+| power on the workload run | 10% below release 1.3 (68.51, 71.18, 73.61, 76.47 mW) | 67.59 mW | 70.22 mW | 70.13 mW | 72.84 mW |
+| static IR drop | 3% per rail | 0.098% | 0.101% | 0.075% | 0.078% |
+| DRC, LVS | clean, no waiver | clean | clean | clean | clean |
 | sign-off | SIGNOFF PASS with --release | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| timing models against the flat netlist, 3 corners, 2 modes | within 20 ps at every port | 0.006 ns | 0.006 ns | 0.006 ns | 0.006 ns |
+| timing models against the flat netlist, 3 corners, 2 modes | within 20 ps at every port | 0.006 ns | 0.006 ns | 0.007 ns | 0.007 ns |
 
-The figures come from run release_1_3 on commit 8da0060: sign-off's reports for slack,
+The figures come from run release_1_4 on commit 4d97539: sign-off's reports for slack,
 outline, cells, throughput, latency, power, drop, DRC and LVS, and the project's own
 checks for clock insertion and skew, SRAM output capacitance, utilization and the
-instance count, all equal to those of release 1.2. The timing models' row is the
-largest difference of that run's comparison, over three corners, two modes and four
-points. `runs/signoff.csv` holds the four-tap figures from run kitlib_01 and the
-derivative's from the first release 1.2 run's databases, and the release run's
-`record` check found every figure equal to them. The derivative's extra DRC rules were
-run on the release 1.2 databases (`runs/release_1_2.rst`), whose MD5 sums this release
-repeats. This is a single flat level, so flat timing is sign-off's own timing. DRC does
-not check density, which is left to the chip.
+instance count. The power bounds are this release's aim, 10% below release 1.3's figures.
+The timing models' row is the largest difference of that run's comparison, over three
+corners, two modes and four points. `runs/signoff.csv` holds the figures that run's
+`--record` sign-off wrote, and its `--release` sign-off found every figure equal to
+them. This is a single flat level, so flat timing is sign-off's own timing. DRC does not
+check density, which is left to the chip.
 
 ## What is closed and what is open
 
@@ -133,12 +104,24 @@ kept in `doc/pin_order.csv` and `doc/pin_order_t5.csv`.
 
 Open:
 
-- `bhs_slice` and `bhs_slice_133`: the skew margin is thin (0.576 ns and 0.583 ns
-  against 0.6 ns), and so is the fast-corner hold margin at the configuration stream's
-  input registers (+0.018 ns and +0.026 ns).
-- Two mutants survive in both builds (9, the time flag synchronizer's first stage
-  inverted, and 95, a dwell-unit register without reset), argued in
-  `runs/mutants_03.rst` to have no effect at the ports; gate-level mutants were not run.
+- Clock aims missed within their caps: `bhs_slice` inserts 2.857 ns against the aim of
+  2.8 ns (cap 3.0 ns), and `bhs_slice_t5` skews 0.557 ns against its aim of 0.55 ns
+  (cap 0.6 ns); `bhs_slice_t5_133` skews 0.553 ns. Their latest sinks are the
+  rebuilt dwell tree's in `bhs_slice` and the SRAM and lane leaves in the derivative
+  (`runs/power_03.rst`).
+- No second build of commit 4d97539 was made, so release 1.4 does not show that its
+  databases repeat byte for byte; only the derivative's tree stage is known to repeat
+  (`runs/release_1_4.rst`, section Databases). The MD5 list there is the reference for
+  the next release.
+- Thin electrical margins at the slow corner: the worst cell output carries 295 fF
+  against 300 fF in `bhs_slice` and `bhs_slice_133` and 295.6 fF in `bhs_slice_t5` and
+  `bhs_slice_t5_133`, and the worst slew at an SRAM input (a coefficient macro's
+  `A_DIN[15]`) is 0.577 ns in the four-tap block and 0.594 ns in the derivative against
+  0.595 ns.
+- Two mutants survive in both builds (10, the time flag synchronizer's first stage
+  inverted, and 96, a dwell-unit register without reset; numbered 9 and 95 before the
+  clock gates were added), argued in `runs/mutants_03.rst` to have no effect at the
+  ports; gate-level mutants were not run.
 - The timing models hold only the ports' arcs: the block's internal paths, the clock
   reconvergence between the chip's tree and the block's, signal integrity and power
   are left out, and a reset bound's ends at pins without a capture clock (the bypass
@@ -150,8 +133,6 @@ Open:
   it moves the outputs' late arrival by up to 0.092 ns (`sts_data`, `bhs_slice` 128, slow
   corner), and the worst output slack of `bhs_slice_133` from +1.347 to +1.257 ns. The
   timing models add each output's own wire.
-- `bhs_slice_t5` and `bhs_slice_t5_133`: the worst capacitance at a cell output is
-  295.6 fF and 298.0 fF against 300 fF, a thin margin on the extracted wires.
 - Density is not checked by DRC at block level and is left to the chip.
 
 ## Five-tap derivative
@@ -159,14 +140,16 @@ Open:
 `bhs_slice_t5` is the same block built with a five-tap filter and its own outline
 (2253.60 x 1512.00 um), under its own cell name in every view, with the same ports, pin
 order and clocks. It is built by `make VARIANT=t5` into `build/t5`, from the released
-stage and ECO scripts with the derivative's settings and five patches (specification,
+stage and ECO scripts with the derivative's settings and two patches (specification,
 section Five-tap derivative). Its closure (`runs/t5_close_01.rst`) buffered the
 coefficient macros' distant read-data pins beside the macro, which took the worst
 SRAM output from 70.37 fF to under 20 fF, rebuilt the plan store's write-data clock
 tree, moved late clock gates up the tree and shortened the trunk, which brought the
 tree from 2.991 ns and 0.551 ns to 2.675 ns and 0.433 ns, and made the ECO read slack,
 slew and capacitance on its own extraction with sign-off's port references after every
-reroute.
+reroute; those ECO changes are now in the shared scripts. In release 1.4 its leaves are
+`sg13g2_buf_8`, which took its leaf buffers' power from 12.68 to 6.14 mW and put the
+tree at 2.738 ns and 0.557 ns (`runs/release_1_4.rst`).
 
 ![placement of bhs_slice_t5 by unit](runs/final_units_t5.png)
 
@@ -188,13 +171,13 @@ from `$PDK_ROOT/ihp-sg13g2`; no kit file is copied into the repository.
 | `make finish` | synthesis through the GDS, one database per stage in `build/pnr/`: floorplan, grid, placement, repair, clock tree, route, ECO on the routed database, finishing |
 | `make signoff` | everything from a clean build, for `bhs_slice` and `bhs_slice_t5` side by side: `signoff run` and the project's own checks (`make own-checks`), then the 133 MHz ECO rounds, their sign-off and `make own-checks-133` |
 | `make VARIANT=t5 finish` | the five-tap derivative's stages into `build/t5/`, and any other target for the derivative in the same way |
-| `make signoff SIGNOFF_FLAGS=--release` | the same with the release bars, as release 1.3 was run |
+| `make signoff SIGNOFF_FLAGS=--release` | the same with the release bars; after a change that moves the figures, `signoff run signoff/NAME.toml --record` for each revision first, as release 1.4 was run |
 | `make own-checks-133` | the own checks on the 133 MHz layout, with the count of instances that the ECO touched |
 | `make eco133` | the 133 MHz ECO rounds of `eco/` on the signed-off 128 MHz database, into `build/eco133/` |
 | `make views` | the hand-off views of both revisions into `build/views/` (GDS, abstract LEF, late and early Liberty models for each corner and mode, SPEF at three corners, netlists, SDC by mode) |
 | `make views-compare` | times each revision's models beside its flat netlist, SPEF and sign-off's constraints at every corner, in both modes and at four points, port by port (`runs/views_compare.txt` from `make views-compare-record`); `make views-compare-selftest` gives it six bad inputs |
 | `make views-readback` | reads the LEF, Liberty, SPEF and SDC back against the final DEF, pin order table, netlist and sign-off's constraints; `make views-readback-selftest` plants a fault in each part |
-| `make views-manifest` | lists every view file with its size and MD5 sum (`runs/views_1_3.txt`) |
+| `make views-manifest` | lists every view file with its size and MD5 sum (`runs/views_1_4.txt`) |
 | `make macro-outputs` | the own check of every SRAM output pin's capacitance on the placed and final databases (part of `make own-checks`) |
 | `make unit-picture` | the layout picture by unit, `runs/final_units.png`, from the 128 MHz database |
 | `make correlate` | times both revisions on the flow's own extraction, one corner a session, for comparison with sign-off (after the own checks) |
