@@ -457,10 +457,13 @@ Databases
 
 The netlists, DEF files and databases of both chains, 26 files from synthesis to the
 133 MHz round, have these MD5 sums, so that a later run can be compared file by file.
-No second build of commit 4d97539 was made, so this run does not itself show that they
-repeat. The derivative's tree stage wrote the database that two runs of that stage alone
-wrote on another machine before this release (MD5 cb4cff22, run power_03, section
-Repeatability of the tree stage). Release 1.3's databases are not repeated: the RTL, the
+After the release run, ``make CPUS=7-14 THREADS=8 cts`` in the checkout (commit
+3389b66, whose stage inputs are those of 4d97539, with an empty build folder) built the
+four-tap block's netlist and its floorplan, grid, placement, repair and tree databases
+again, and each has the MD5 sum listed below; the later stages were not built again, so
+their repetition is not shown. The derivative's tree stage wrote the database that two
+runs of that stage alone wrote on another machine before this release (MD5 cb4cff22,
+run power_03, section Repeatability of the tree stage). Release 1.3's databases are not repeated: the RTL, the
 tree script and its settings changed for both blocks.
 
 ::

@@ -106,11 +106,14 @@ Open:
 
 - Clock aims missed within their caps: `bhs_slice` inserts 2.857 ns against the aim of
   2.8 ns (cap 3.0 ns), and `bhs_slice_t5` skews 0.557 ns against its aim of 0.55 ns
-  (cap 0.6 ns); `bhs_slice_t5_133` skews 0.553 ns. Their latest sinks are the
-  rebuilt dwell tree's in `bhs_slice` and the SRAM and lane leaves in the derivative
-  (`runs/power_03.rst`).
-- No second build of commit 4d97539 was made, so release 1.4 does not show that its
-  databases repeat byte for byte; only the derivative's tree stage is known to repeat
+  (cap 0.6 ns); `bhs_slice_t5_133` skews 0.553 ns. In `bhs_slice` the latest sinks
+  are the dwell unit's registers on the rebuilt dwell tree (2.857 ns); in the
+  derivative the skew lies between router quarter registers below their gates
+  (2.181 ns) and configuration registers (2.738 ns) (the own clock check of run
+  release_1_4; `runs/power_03.rst` for the trials).
+- Release 1.4's databases are shown to repeat byte for byte only up to the tree stage
+  of `bhs_slice` (a second build in the checkout) and the derivative's tree stage (an
+  earlier test); route, ECO and the 133 MHz round were not built twice
   (`runs/release_1_4.rst`, section Databases). The MD5 list there is the reference for
   the next release.
 - Thin electrical margins at the slow corner: the worst cell output carries 295 fF
