@@ -121,11 +121,11 @@ $(STAMPS)/cts.sha: $(PNR)/4_repair.odb FORCE
 	@$(STAMP) $@ flow/cts.tcl $(call stage_patch,cts) $(FLOW_COMMON) $(PNR)/4_repair.odb
 
 $(STAMPS)/route.sha: $(PNR)/5_cts.odb FORCE
-	@$(STAMP) $@ flow/route.tcl $(call stage_patch,route) $(FLOW_COMMON) $(PNR)/5_cts.odb
+	@$(STAMP) $@ flow/route.tcl flow/macro_diodes.tcl $(call stage_patch,route) $(FLOW_COMMON) $(PNR)/5_cts.odb
 
 # timing ECO on the routed database with extracted wires, then fill and the final views
 $(STAMPS)/eco.sha: $(PNR)/6_route.odb FORCE
-	@$(STAMP) $@ flow/eco.tcl $(call stage_patch,eco) flow/extract.tcl $(FLOW_COMMON) $(PNR)/6_route.odb
+	@$(STAMP) $@ flow/eco.tcl flow/macro_diodes.tcl $(call stage_patch,eco) flow/extract.tcl $(FLOW_COMMON) $(PNR)/6_route.odb
 
 $(STAMPS)/finish.sha: $(PNR)/6_eco.odb FORCE
 	@$(STAMP) $@ flow/finish.tcl $(call stage_patch,finish) $(FLOW_COMMON) $(PNR)/6_eco.odb
@@ -172,7 +172,7 @@ GDS_ENV = GDS_ALLOW_EMPTY='RM_IHPSG13_[12]P_BITKIT_16x2_(EDGE_TB|CORNER|LE_con_c
 
 define eco_round
 $(STAMPS)/eco133_round_$(1).sha: $(call eco_input,$(1)) FORCE
-	@$$(STAMP) $$@ eco/round_$(1).tcl eco/common.tcl eco/settings.tcl flow/extract.tcl $$(FLOW_COMMON) $$(ECO_PATCHES) \
+	@$$(STAMP) $$@ eco/round_$(1).tcl eco/common.tcl eco/settings.tcl flow/macro_diodes.tcl flow/extract.tcl $$(FLOW_COMMON) $$(ECO_PATCHES) \
 		$(call eco_input,$(1))
 
 $(ECO133)/round_$(1).odb: $(STAMPS)/eco133_round_$(1).sha
@@ -291,7 +291,7 @@ ci-early: $(PNR)/3_place.odb
 	$(SIGNOFF) --early $(PNR)/3_place.odb --out $(BUILD)/signoff/ci_early
 
 # continuous integration, as the README gives it
-ci: ci-function ci-function-133 ci-flow ci-early ci-derivative
+ci: ci-function ci-function-133 ci-flow ci-early ci-derivative antenna-strict-selftest
 
 # the project's own checks
 include scripts/own_checks.mk

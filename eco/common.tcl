@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source eco/settings.tcl
+source flow/macro_diodes.tcl
 set_thread_count $::env(THREADS)
 set ::env(SAMPLE_PERIOD) $eco_period
 # sign-off's func mode holds the scan controls off, and so does every round
@@ -117,6 +118,7 @@ proc lock_cells {} {
 
 proc legalise {before locked} {
   set block [ord::get_db_block]
+  place_macro_diodes
   dict for {name value} [cell_state] {
     if {[dict exists $before $name] && [dict get $before $name] ne $value} {
       [$block findInst $name] setPlacementStatus PLACED

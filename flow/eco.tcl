@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/macro_diodes.tcl
 set_thread_count $::env(THREADS)
 # the routed database in, the repaired one out; the 133 MHz revision names its own pair
 set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "$::env(PNR_DIR)/6_route.odb"}]
@@ -216,6 +217,7 @@ while {[extract "round $round"] && $round < $eco_rounds} {
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
   upsize_electrical
+  place_macro_diodes
   # resized cells are unlocked so that a wider master can find room
   set after [cell_state]
   dict for {name value} $after {

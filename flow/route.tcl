@@ -53,6 +53,8 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -repair_tns 100 -max_passes $repair_passes
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+source flow/macro_diodes.tcl
+place_macro_diodes
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_route_congestion_repair.rpt
 estimate_parasitics -global_routing

@@ -10,13 +10,13 @@ UTILIZATION_TOLERANCE ?= 0.01
 CLOCK_INSERTION_LIMIT ?= 3.0
 CLOCK_SKEW_LIMIT ?= 0.6
 
-OWN_CHECKS := scan-shift xcheck clock-check scan-control utilization tm2-check macro-outputs
+OWN_CHECKS := scan-shift xcheck clock-check scan-control utilization tm2-check macro-outputs antenna-strict
 
 # a script that sources flow/settings.tcl takes the variant's overlay through run_script, and env
 # lets it follow a command such as timeout
 run_with_settings = env $(call run_script,$(1))
 
-.PHONY: own-checks own-checks-133 own-checks-selftest $(OWN_CHECKS)
+.PHONY: own-checks own-checks-133 own-checks-selftest antenna-strict-selftest $(OWN_CHECKS)
 
 own-checks:
 	@failed=""; \
@@ -61,6 +61,20 @@ utilization:
 tm2-check:
 	timeout 600 $(PYTHON) scripts/tm2_check.py --top $(TOP) $(FINAL_GDS)
 
+# antennas in the layout, with a diode or driver counted only from the layer that joins it to
+# the gate; the kit's deck counts it on every layer and passed faults that this reading shows
+FINAL_DEF ?= $(PNR)/7_final.def
+ANTENNA_THREADS ?= 4
+antenna-strict:
+	$(PYTHON) scripts/antenna_strict.py --gds $(FINAL_GDS) --top $(TOP) --out $(CHECKS)/antenna \
+		--def $(FINAL_DEF) $(foreach lef,$(KIT_LEFS),--lef $(lef)) --threads $(ANTENNA_THREADS) \
+		> $(CHECKS)/antenna_strict.log 2>&1; status=$$?; \
+		grep -c 'antenna_strict: stands' $(CHECKS)/antenna_strict.log | sed 's/^/antenna_strict: ratios within the allowance: /'; \
+		grep -v 'antenna_strict: stands' $(CHECKS)/antenna_strict.log | tail -n 20; exit $$status
+
+antenna-strict-selftest:
+	PYTHON=$(PYTHON) scripts/antenna_strict_selftest.sh $(BUILD)/antenna_selftest
+
 # SRAM output pins on the placed database's estimate and on the clock check's extraction,
 # scaled to the slow corner as sign-off scales it
 PLACED_ODB ?= $(PNR)/4_repair.odb
@@ -84,6 +98,7 @@ macro-outputs:
 own-checks-133:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-checks CHECKS=$(BUILD)/checks133 \
 		FINAL_ODB=$(BUILD)/eco133/final.odb FINAL_GDS=$(BUILD)/eco133/final.gds CHECK_PERIOD=7.519 \
+		FINAL_DEF=$(BUILD)/eco133/round_$(ECO_LAST).def \
 		OWN_CHECKS="$(OWN_CHECKS) eco-touch"
 
 own-checks-selftest:
