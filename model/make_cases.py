@@ -968,6 +968,7 @@ def build_config(period_fs, filter_taps, sum_stage):
 
     if filter_taps == 5:
         five_tap_packets(builder, 0x8000)
+    counts_beside_the_snapshot(builder, 616)
     return builder
 
 
@@ -1007,6 +1008,62 @@ def five_tap_packets(builder, time_code):
     status_now(builder)
     index, event = builder.epoch(time_code + 0x1001)
     builder.run_until(event + 32 + 460 + 40)
+    status_now(builder)
+
+
+def counted_beside_a_snapshot(builder, words, lasts, counted_word, kind, offset):
+    # words 0 to 3 of the packet in flight are taken and word 4 is held, so the waiting request
+    # takes its snapshot at the edge that takes word 4, offset edges after the count
+    builder.status()
+    builder.drain()
+    first = builder.cycle + 2
+    counted = first + 7
+    release = counted + offset
+    builder.sts_ready = lambda cycle: int(first <= cycle < first + 4 or cycle == release)
+    timed_packet(builder, words, counted - counted_word, lasts=lasts)
+    trace_start = len(builder.model.trace)
+    builder.run_until(release + 2)
+    events = [(edge, name) for edge, name, _ in builder.model.trace[trace_start:]]
+    snapshot = builder.model.snapshots[-1].edge
+    if (counted, kind) not in events or snapshot != release:
+        raise CaseError(f"{builder.name}: {kind} at {events}, snapshot at edge {snapshot}, where the case needs "
+                        f"edges {counted} and {release}")
+
+
+def counts_beside_the_snapshot(builder, seed):
+    # a free sender answers at h + 1 after its own header at h, so only a held packet and a waiting
+    # request put a snapshot on the edge just after another packet's count
+    rng = random.Random(seed)
+    builder.case("status_held_with_a_request_waiting")
+    builder.drain()
+    builder.run(10)
+    builder.sts_ready = 0
+    builder.status()
+    builder.drain()
+    builder.run(4)
+
+    bad = (
+        ([rng.choice((0x05, 0x10, 0xFF)) << 24 | rng.getrandbits(24)], [1], 0),
+        ([OPCODE_SWAP << 24, rng.getrandbits(32)], [0, 1], 1),
+    )
+    for offset in (2, 1, 0):
+        builder.case(f"bad_packet_{offset}_edges_before_the_snapshot")
+        for words, lasts, counted_word in bad:
+            counted_beside_a_snapshot(builder, words, lasts, counted_word, "bad_packet", offset)
+
+    # a swap far ahead keeps every later plan write rejected
+    builder.case("swap_armed_far_ahead")
+    builder.swap(0xFFFF_FFFF_FFFF)
+    builder.drain()
+    for offset in (2, 1, 0):
+        builder.case(f"rejected_plan_write_{offset}_edges_before_the_snapshot")
+        words = [OPCODE_PLAN << 24 | rng.getrandbits(8)] + [rng.getrandbits(32) for _ in range(4)]
+        counted_beside_a_snapshot(builder, words, None, 0, "plan_rejected", offset)
+
+    builder.case("counts_read_after_the_last_snapshot")
+    builder.sts_ready = 1
+    builder.drain()
+    builder.run(12)
     status_now(builder)
 
 
