@@ -190,6 +190,10 @@ foreach cell $dont_use_cells {
   dict set ::dont_use_set $cell 1
 }
 
+# the diodes at the SRAM pins lengthen their nets, and with them two rounds left setup at
+# -0.068 ns and three SRAM inputs at their slew limit on this stage's extraction, so the
+# stage may run a third round
+set eco_rounds 3
 set original [cell_state]
 set round 0
 while {[extract "round $round"] && $round < $eco_rounds} {
