@@ -1,6 +1,10 @@
 source flow/settings.tcl
 source eco/settings.tcl
 source flow/macro_diodes.tcl
+# a round adds a diode where a new net reaches an SRAM pin or gate, and not for one that
+# legalisation left further from its pin, since each diode added lengthens the net again; on
+# the 128 MHz layout the strict antenna check passed with diodes up to 124 um from their pins
+set macro_diode_reach 100.0
 set_thread_count $::env(THREADS)
 set ::env(SAMPLE_PERIOD) $eco_period
 # sign-off's func mode holds the scan controls off, and so does every round
