@@ -66,7 +66,8 @@
       "+test=config",
       "+test=resets",
       "+test=random",
-      "+test=gating"
+      "+test=gating",
+      "+test=status"
     ],
     "defines": [
       "BHS_TAPS=5",

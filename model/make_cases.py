@@ -968,7 +968,6 @@ def build_config(period_fs, filter_taps, sum_stage):
 
     if filter_taps == 5:
         five_tap_packets(builder, 0x8000)
-    counts_beside_the_snapshot(builder, 616)
     return builder
 
 
@@ -1574,6 +1573,15 @@ def replay(path, filter_taps, sum_stage):
     return checked
 
 
+def build_status(period_fs, filter_taps, sum_stage):
+    builder = CaseBuilder("status", period_fs, 616, filter_taps, sum_stage)
+    builder.case("reset_release")
+    start(builder)
+    load(builder, [], [(path, 0, builder.unity) for path in range(PATHS)])
+    counts_beside_the_snapshot(builder, 616)
+    return builder
+
+
 RUNS = {
     "basic": build_basic,
     "workload": build_workload,
@@ -1584,6 +1592,7 @@ RUNS = {
     "resets": build_resets,
     "random": build_random,
     "gating": build_gating,
+    "status": build_status,
 }
 
 
