@@ -1,5 +1,9 @@
 source flow/settings.tcl
 source flow/macro_diodes.tcl
+# a round adds a diode where a new net reaches an SRAM pin or gate, and not for one that
+# legalisation left further from its pin; at 40 um each round added another diode for the
+# same pins, and the plan macro net that ended over its slew limit carried four
+set macro_diode_reach 100.0
 set_thread_count $::env(THREADS)
 # the routed database in, the repaired one out; the 133 MHz revision names its own pair
 set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "$::env(PNR_DIR)/6_route.odb"}]
