@@ -893,6 +893,30 @@ the chip's straps land. The strap pitch and width are derived in the grid
 script from that budget, and the measured drop is entered in section Results.
 
 
+Antennas
+========
+
+The antenna limit is the technology LEF's cumulative ratio of 200, metal area over
+gate area summed up the layers. In the layout a driver's or a diode's diffusion
+protects a gate only from the metal layer that joins it to the gate. The SRAM views
+do not show the layout behind their pins, so ``check_antennas`` can pass a net across
+a macro edge that breaks the rule, and an SRAM's own wire behind an address pin takes
+41% of the limit before any routing is added.
+
+Every SRAM input driven by logic therefore has an ``sg13g2_antennanp`` in the first
+row outside the halo beside its pin, and every gate driven by an SRAM output has one
+beside it. The routing stage places them after its last timing repair and before the
+global route is closed, and each ECO round adds one wherever a new net reaches such a
+pin or gate. A tie cell stands beside the one SRAM pin that it drives, and its output
+diffusion (0.30 or 0.39 um²) protects that net as a diode does, so tied pins have no
+diode of their own. ``repair_antennas`` then treats the rest of the block as before.
+
+The own check ``make antenna-strict`` reads the final GDS with the kit's antenna deck,
+changed at run time so that a diffusion counts on a layer only where that layer joins
+it to the gate. It lists every gate over 200 with its instance and fails on a ratio
+above 220. A ratio from 200 to 220 may stand, and is listed.
+
+
 Library of record
 =================
 
@@ -1539,6 +1563,11 @@ only from edge q + 1 of the first sample reset. The rules it needs are these.
   and a sample reset in a dwell followed by a new plan. A gate that closes early
   shows as a wrong sample at the east pins. A gate that opens when it need not
   changes no port and is caught only by the assertion above.
+* The run ``status`` holds a status packet with ``sts_ready`` low while a second
+  request waits, and releases it so that the waiting snapshot falls 0, 1 or 2
+  edges after a bad packet or a rejected plan write is counted. Word 3 must show
+  the count at 1 and 2 edges, and not at 0 (interface specification, section
+  Requests that meet).
 
 The port-level timing that the model follows is given in the interface
 specification, section Timing at the ports, and the outcomes of requests that meet
@@ -1625,6 +1654,11 @@ estimates.
      - at most 3%
      - 0.098% at 67.59 mW; at 133 MHz 0.101% at 70.22 mW
      - release_1_4, sign-off
+   * - antenna ratio of any gate, strict reading of the GDS
+     - at most 200, up to 220 may stand
+     - none over 200 in ``bhs_slice`` and ``bhs_slice_133``; 204 at two gates of
+       ``bhs_slice_t5``
+     - antenna_01, strict antenna check
    * - die area
      - at most 3,075,050 um²
      - 3,075,045 um²

@@ -419,6 +419,34 @@ macros and the tie cells.
      - 0 (router and kit deck)
      - 1966505
      - 51622
+   * - antenna_01, ``bhs_slice``
+     - GDS with the SRAM diodes, SIGNOFF FAIL (one SRAM input slew); own checks pass
+     - 0.154
+     - 0.000
+     - 0.080
+     - 0
+     - 0 (router and kit deck)
+     - 1772041
+     - 45382
+   * - antenna_01, ``bhs_slice_133``
+     - ECO round 1, GDS, SIGNOFF PASS with --release; own checks pass
+     - 0.052
+     - 0.000
+     - 0.068
+     - 0
+     - 0 (router and kit deck)
+     - 1772449
+     - 45390
+   * - antenna_01, ``bhs_slice_t5``
+     - GDS with the SRAM diodes, SIGNOFF FAIL (two SRAM input slews, record); own checks
+       pass
+     - 0.123
+     - 0.000
+     - 0.055
+     - 0
+     - 0 (router and kit deck)
+     - 1972861
+     - 52828
 
 The records are ``synth_01.rst`` (cell count against TAPS), ``place_01.rst``,
 ``place_02.rst``, ``place_03.rst``, ``full_01.rst``, ``cts_02.rst`` (tree changes judged
@@ -449,7 +477,8 @@ and the routed trial) and ``power_03.rst`` (the closing runs, the configuration 
 the SRAM clock buffers, the derivative's tree and the leaf span), and
 ``release_1_4.rst`` (all four revisions of the power recovery from a clean clone, with
 the release bars, power by class and unit against release 1.3, the views, their
-comparison and read-back, and ``views_1_4.txt``). The power_02 row holds the flow's own figures after detailed
+comparison and read-back, and ``views_1_4.txt``), and ``antenna_01.rst`` (the diodes at
+the SRAM pins and the strict antenna reading, three revisions rebuilt in the checkout). The power_02 row holds the flow's own figures after detailed
 routing, on global-route parasitics.
 The t5_tree_01 row holds the flow's own figures on global-route parasitics after
 detailed routing. The rows of the full runs hold sign-off's figures of the extracted layout (slow corner setup, worst hold of any

@@ -11,10 +11,10 @@ epoch. The block holds about 32,000 cells and 12 SRAM macros, and is signed off 
 
 ![layout of bhs_slice](runs/final_layout.png)
 
-Final layout of the 128 MHz revision: the four lanes with their delay-line and
+Final layout of the 128 MHz revision in run antenna_01: the four lanes with their delay-line and
 coefficient macros, path 0 to the north, the plan macros in the south band, the clock
 trunk up the middle channel and the TopMetal1 supply straps. The 133 MHz revision differs
-from it in 76 cells.
+from it in 71 cells.
 
 ![placement of bhs_slice by unit](runs/final_units.png)
 
@@ -30,19 +30,28 @@ rises from the `clk_sample` pin up the channel between the delay-line and coeffi
 macros. Cells without a hierarchical name take the unit of the cells they drive, and the
 clock and scan-enable buffers are grey.
 
-This is release 1.4. It holds the four-tap block `bhs_slice` at 128 MHz and its 133 MHz
-revision `bhs_slice_133`, and the five-tap derivative `bhs_slice_t5` with its 133 MHz
-revision `bhs_slice_t5_133`. Release 1.4 cuts the workload power by 11 to 14% against
-release 1.3: clock gates on the 480 ingress registers, one per sub-channel, and on the
-320 router quarter registers, one per path and quarter, open only for the routes in use
-(specification, section Ingress and router clock gates); the clock tree takes those
-registers' part off the shared stages, and the four-tap block's rebuilt leaves span at
-most 300 um (section Clocking). All figures come from run release_1_4 on commit 4d97539:
-a clean build of all four revisions in a fresh clone, with every own check passed, then
-in the same clone `signoff run --record` and `signoff run --release` for each revision,
-which gave SIGNOFF PASS with the release bars for all four, followed by the views, their
-comparison and their read-back (`runs/release_1_4.rst`). Commits after 4d97539 change
-only documents, run records and a Makefile comment.
+This is release 1.4 with antenna diodes at the SRAMs. It holds the four-tap block
+`bhs_slice` at 128 MHz and its 133 MHz revision `bhs_slice_133`, and the five-tap derivative
+`bhs_slice_t5` with its 133 MHz revision `bhs_slice_t5_133`. Every SRAM input that logic
+drives has an antenna diode beside its pin, and every gate that an SRAM output drives has
+one beside it, since `check_antennas` passed nets across the macro edges that break the
+rule in the layout. An own check reads each final GDS with a strict copy of the kit's
+antenna deck (specification, section Antennas).
+
+The figures below come from run antenna_01 (`runs/antenna_01.rst`), built in the checkout
+with the flow of commit 7be3ee7, and signed off at commit 507dd4e. `bhs_slice_133` gave
+SIGNOFF PASS with `--release`. `bhs_slice` and `bhs_slice_t5` are not signed off: each
+misses the SRAM input slew limit on one net, which carries the diodes that the 128 MHz
+ECO added again in each round. Commit 5b9e030 stops those repeated additions and has not
+been built. `bhs_slice_t5_133` was not rebuilt in that run, and its column holds release
+1.4's figures (run release_1_4, commit 4d97539), from a layout without the SRAM diodes.
+
+Release 1.4 cut the workload power by 11 to 14% against release 1.3: clock gates on the
+480 ingress registers, one per sub-channel, and on the 320 router quarter registers, one
+per path and quarter, open only for the routes in use (specification, section Ingress and
+router clock gates); the clock tree takes those registers' part off the shared stages, and
+the four-tap block's rebuilt leaves span at most 300 um (section Clocking). Its figures
+come from run release_1_4 on commit 4d97539 (`runs/release_1_4.rst`).
 
 | revision | power on the workload run, release 1.3 | release 1.4 | change |
 |---|---|---|---|
@@ -58,69 +67,78 @@ function's own (`runs/release_1_4.rst`, by class and by unit; `runs/power_01.rst
 
 ## Targets and results
 
-| target | limit | `bhs_slice` | `bhs_slice_133` | `bhs_slice_t5` | `bhs_slice_t5_133` |
+| target | limit | `bhs_slice` | `bhs_slice_133` | `bhs_slice_t5` | `bhs_slice_t5_133` (release 1.4) |
 |---|---|---|---|---|---|
-| sample clock, slow corner with OCV | 7.8125 ns, then 7.519 ns | setup +0.150 ns | setup +0.081 ns | setup +0.158 ns | setup +0.081 ns |
-| hold, every corner | no violation | +0.063 ns (fast) | +0.064 ns (fast) | +0.040 ns (fast) | +0.050 ns (fast) |
-| clock insertion, slow corner | 3.0 ns or less (aim 2.8 ns) | 2.857 ns | 2.853 ns | 2.738 ns | 2.734 ns |
-| clock skew, slow corner | 0.6 ns or less (derivative's aim 0.55 ns) | 0.532 ns | 0.527 ns | 0.557 ns | 0.553 ns |
-| worst SRAM output, slow corner | 64 fF | 39.11 fF | 39.09 fF | 45.37 fF | 48.43 fF |
-| instances touched by the ECO | 3% or less | | 0.172% (76 of 44,153) | | 0.138% (71 of 51,586) |
+| sample clock, slow corner with OCV | 7.8125 ns, then 7.519 ns | setup +0.154 ns | setup +0.052 ns | setup +0.123 ns | setup +0.081 ns |
+| hold, every corner | no violation | +0.080 ns (fast) | +0.068 ns (fast) | +0.055 ns (fast) | +0.050 ns (fast) |
+| SRAM input slew, slow corner | 0.5952 ns | 0.6045 ns, missed | met | 0.6074 ns, missed | met |
+| clock insertion, slow corner | 3.0 ns or less (aim 2.8 ns) | 2.843 ns | 2.828 ns | 2.749 ns | 2.734 ns |
+| clock skew, slow corner | 0.6 ns or less (derivative's aim 0.55 ns) | 0.532 ns | 0.520 ns | 0.576 ns | 0.553 ns |
+| worst SRAM output, slow corner | 64 fF | 40.06 fF | 40.04 fF | 20.96 fF | 48.43 fF |
+| antenna ratio, strict reading of the GDS | 200 (up to 220 may stand) | none over 200 | none over 200 | 204 at two gates | not read |
+| instances touched by the ECO | 3% or less | | 0.156% (71 of 45,382) | | 0.138% (71 of 51,586) |
 | outline | die at most 3,075,050 and 3,407,450 um2 | 3,075,045 um2 | frozen | 3,407,443 um2 | frozen |
 | cells | about 32,000 at TAPS = 4, about 36,500 at TAPS = 5 | 32,407 logic cells | the same netlist | 38,209 logic cells | the same netlist |
 | SRAMs | 12 | 12 | 12, frozen | 12 | 12, frozen |
-| utilization | 53% at the floorplan | 53.19%, 58.88% final | 58.89% final | 53.13%, 59.10% final | 59.12% final |
+| utilization | 53% at the floorplan | 53.19%, 59.11% final | 59.12% final | 53.13%, 59.31% final | 59.12% final |
 | throughput | 1 sample per cycle per path | 1.0 | 1.0 | 1.0 | 1.0 |
 | latency | 11 + D cycles or fewer | 8 + D | 8 + D | 8 + D | 8 + D |
-| power on the workload run | 10% below release 1.3 (68.51, 71.18, 73.61, 76.47 mW) | 67.59 mW | 70.22 mW | 70.13 mW | 72.84 mW |
-| static IR drop | 3% per rail | 0.098% | 0.101% | 0.075% | 0.078% |
+| power on the workload run | 10% below release 1.3 (68.51, 71.18, 73.61, 76.47 mW) | 67.64 mW | 70.28 mW | 70.17 mW | 72.84 mW |
+| static IR drop | 3% per rail | 0.099% | 0.102% | 0.075% | 0.078% |
 | DRC, LVS | clean, no waiver | clean | clean | clean | clean |
-| sign-off | SIGNOFF PASS with --release | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| timing models against the flat netlist, 3 corners, 2 modes | within 20 ps at every port | 0.006 ns | 0.006 ns | 0.007 ns | 0.007 ns |
+| sign-off | SIGNOFF PASS with --release | FAIL (slew) | SIGNOFF PASS | FAIL (slew, record) | SIGNOFF PASS |
+| timing models against the flat netlist, 3 corners, 2 modes | within 20 ps at every port | not rebuilt (release 1.4: 0.006 ns) | not rebuilt (0.006 ns) | not rebuilt (0.007 ns) | 0.007 ns |
 
-The figures come from run release_1_4 on commit 4d97539: sign-off's reports for slack,
-outline, cells, throughput, latency, power, drop, DRC and LVS, and the project's own
-checks for clock insertion and skew, SRAM output capacitance, utilization and the
-instance count. The power bounds are this release's aim, 10% below release 1.3's figures.
-The timing models' row is the largest difference of that run's comparison, over three
-corners, two modes and four points. `runs/signoff.csv` holds the figures that run's
-`--record` sign-off wrote, and its `--release` sign-off found every figure equal to
-them. This is a single flat level, so flat timing is sign-off's own timing. DRC does not
-check density, which is left to the chip.
+The first four revision columns come from run antenna_01: sign-off's reports for slack,
+slew, outline, cells, throughput, latency, power, drop, DRC and LVS, and the project's own
+checks for clock insertion and skew, SRAM output capacitance, the strict antenna reading,
+utilization and the instance count. The last column and the timing models' row are
+release 1.4's (run release_1_4). `bhs_slice_t5`'s record check found 12,622 excepted
+endpoints against 12,628 in `runs/signoff.csv`, release 1.4's figures. This is a single
+flat level, so flat timing is sign-off's own timing. DRC does not check density, which is
+left to the chip.
 
 ## What is closed and what is open
 
-Closed for all four revisions: the timing models at every corner and in both modes, each
-compared with the flat netlist within 20 ps at every port, and every view read back
-against its database and constraints; the specification and interface (`doc/`), the RTL at full
-size, the reference model and its generated cases, the self-checking testbench (passing
-on the RTL and on every revision's netlists), coverage and mutants, constraints for the
-`func` and `shift` modes, the flow from synthesis through a timing ECO on the routed
-database to GDS in a fixed outline, sign-off with `--release` and `signoff/pending`
-empty, and the project's own scan shift, four-state reset, clock insertion and skew,
-scan control settling, utilization, TopMetal2 and SRAM output checks, with the instance
-count on the 133 MHz revisions. Each own check fails on its bad input. The pin order is
-kept in `doc/pin_order.csv` and `doc/pin_order_t5.csv`.
+Closed: the specification and interface (`doc/`), the RTL at full size, the reference
+model and its generated cases, the self-checking testbench (passing on the RTL and on
+every revision's netlists), coverage and mutants, constraints for the `func` and `shift`
+modes, the flow from synthesis through a timing ECO on the routed database to GDS in a
+fixed outline, and the project's own scan shift, four-state reset, clock insertion and
+skew, scan control settling, utilization, TopMetal2, SRAM output and strict antenna
+checks, with the instance count on the 133 MHz revisions, all passed in run antenna_01 on
+`bhs_slice`, `bhs_slice_133` and `bhs_slice_t5`. `bhs_slice_133` passed sign-off with
+`--release`. Each own check fails on its bad input. The pin order is kept in
+`doc/pin_order.csv` and `doc/pin_order_t5.csv`. Release 1.4's timing models, their
+comparison and read-back stand for its own layouts and were not rebuilt for run
+antenna_01.
 
 Open:
 
-- Clock aims missed within their caps: `bhs_slice` inserts 2.857 ns against the aim of
-  2.8 ns (cap 3.0 ns), and `bhs_slice_t5` skews 0.557 ns against its aim of 0.55 ns
-  (cap 0.6 ns); `bhs_slice_t5_133` skews 0.553 ns. In `bhs_slice` the latest sinks
-  are the dwell unit's registers on the rebuilt dwell tree (2.857 ns); in the
-  derivative the skew lies between router quarter registers below their gates
-  (2.181 ns) and configuration registers (2.738 ns) (the own clock check of run
-  release_1_4; `runs/power_03.rst` for the trials).
-- Release 1.4's databases are shown to repeat byte for byte only up to the tree stage
-  of `bhs_slice` (a second build in the checkout) and the derivative's tree stage (an
-  earlier test); route, ECO and the 133 MHz round were not built twice
-  (`runs/release_1_4.rst`, section Databases). The MD5 list there is the reference for
-  the next release.
-- Thin electrical margins at the slow corner: the worst cell output carries 295 fF
-  against 300 fF in `bhs_slice` and `bhs_slice_133` and 295.6 fF in `bhs_slice_t5` and
-  `bhs_slice_t5_133`, and the worst slew at an SRAM input (a coefficient macro's
-  `A_DIN[15]`) is 0.577 ns in the four-tap block and 0.594 ns in the derivative against
-  0.595 ns.
+- SRAM input slew at the 128 MHz revisions (`signoff/pending`): `bhs_slice`'s plan macro
+  `A_ADDR[3]` at 0.6045 ns and `bhs_slice_t5`'s two plan macros' `A_DIN[24]` at 0.6074 ns,
+  against 0.5952 ns. Each net carries four or five diodes, since every round of the
+  128 MHz ECO added diodes again for pins whose earlier diodes stood more than 40 um
+  away. Commit 5b9e030 counts a diode within 100 um as serving its pin, as the 133 MHz
+  rounds already did, and has not been built; the 133 MHz round met the limit on
+  `bhs_slice` by sizing the net's driver up.
+- `bhs_slice_t5`'s record check: 12,622 excepted and 40,833 timed endpoints against
+  12,628 and 40,836 in `runs/signoff.csv`. A run of `signoff run --record` for the
+  derivative was started on the same database.
+- `bhs_slice_t5_133` was not rebuilt with the SRAM diodes: its figures and sign-off are
+  release 1.4's, whose layout was not read with the strict antenna check.
+- The strict antenna reading passes `bhs_slice_t5` with two gates at a ratio of 204 from
+  Metal4, at the input of hold delay cell `hold16445`, within the 220 that may stand.
+- Clock aims missed within their caps: `bhs_slice` inserts 2.843 ns against the aim of
+  2.8 ns (cap 3.0 ns), and `bhs_slice_t5` skews 0.576 ns against its aim of 0.55 ns
+  (cap 0.6 ns); the own clock check of run antenna_01.
+- Repeatability is shown only up to the tree stage: run antenna_01 rebuilt both blocks'
+  netlists and their floorplan, grid, placement, repair and tree databases on a new
+  machine with the MD5 sums of release 1.4 (`runs/release_1_4.rst`, section Databases).
+  No stage after the tree was built twice.
+- Thin electrical margins at the slow corner in release 1.4's `bhs_slice_t5_133`: the
+  worst cell output carries 295.6 fF against 300 fF, and the worst slew at an SRAM input
+  is 0.594 ns against 0.595 ns.
 - Two mutants survive in both builds (10, the time flag synchronizer's first stage
   inverted, and 96, a dwell-unit register without reset; numbered 9 and 95 before the
   clock gates were added), argued in `runs/mutants_03.rst` to have no effect at the
@@ -170,7 +188,7 @@ from `$PDK_ROOT/ihp-sg13g2`; no kit file is copied into the repository.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: sign-off of the sources (lock, design, bench, coverage, mutants) and the 133 MHz testbench, the flow through placement with its constraint, floorplan and pin-order checks, and the early sign-off on the placed database, then the same for the five-tap derivative without coverage and mutants |
+| `make ci` | the test command: sign-off of the sources (lock, design, bench, coverage, mutants) and the 133 MHz testbench, the flow through placement with its constraint, floorplan and pin-order checks, and the early sign-off on the placed database, then the same for the five-tap derivative without coverage and mutants, and the strict antenna check's self-test |
 | `make finish` | synthesis through the GDS, one database per stage in `build/pnr/`: floorplan, grid, placement, repair, clock tree, route, ECO on the routed database, finishing |
 | `make signoff` | everything from a clean build, for `bhs_slice` and `bhs_slice_t5` side by side: `signoff run` and the project's own checks (`make own-checks`), then the 133 MHz ECO rounds, their sign-off and `make own-checks-133` |
 | `make VARIANT=t5 finish` | the five-tap derivative's stages into `build/t5/`, and any other target for the derivative in the same way |
@@ -181,6 +199,7 @@ from `$PDK_ROOT/ihp-sg13g2`; no kit file is copied into the repository.
 | `make views-compare` | times each revision's models beside its flat netlist, SPEF and sign-off's constraints at every corner, in both modes and at four points, port by port (`runs/views_compare.txt` from `make views-compare-record`); `make views-compare-selftest` gives it six bad inputs |
 | `make views-readback` | reads the LEF, Liberty, SPEF and SDC back against the final DEF, pin order table, netlist and sign-off's constraints; `make views-readback-selftest` plants a fault in each part |
 | `make views-manifest` | lists every view file with its size and MD5 sum (`runs/views_1_4.txt`) |
+| `make antenna-strict` | the own check of the final GDS with a strict copy of the kit's antenna deck, listing every gate over 200 and failing above 220 (part of `make own-checks`); `make antenna-strict-selftest` gives it four small layouts and two missing inputs (part of `make ci`) |
 | `make macro-outputs` | the own check of every SRAM output pin's capacitance on the placed and final databases (part of `make own-checks`) |
 | `make unit-picture` | the layout picture by unit, `runs/final_units.png`, from the 128 MHz database |
 | `make correlate` | times both revisions on the flow's own extraction, one corner a session, for comparison with sign-off (after the own checks) |
