@@ -484,4 +484,5 @@ The t5_tree_01 row holds the flow's own figures on global-route parasitics after
 detailed routing. The rows of the full runs hold sign-off's figures of the extracted layout (slow corner setup, worst hold of any
 corner), and their cell count is sign-off's placed cells (no fill or tap cells).
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures of
-release_1_4 for all four revisions.
+release_1_4, except ``bhs_slice_t5``'s, which are antenna_01's (SIGNOFF OPEN, electrical
+open).

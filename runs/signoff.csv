@@ -34,19 +34,19 @@ bhs_slice_133,wire_length_um,2.60234e+06
 bhs_slice_t5,bench_cycles,10340
 bhs_slice_t5,bench_latency_cycles,8
 bhs_slice_t5,bench_samples_per_cycle,1
-bhs_slice_t5,cell_area_um2,924740
+bhs_slice_t5,cell_area_um2,931673
 bhs_slice_t5,core_area_um2,3.32631e+06
 bhs_slice_t5,die_area_um2,3.40744e+06
-bhs_slice_t5,excepted_endpoints,12628
+bhs_slice_t5,excepted_endpoints,12622
 bhs_slice_t5,exceptions,7
-bhs_slice_t5,hold_slack_ns,0.040168
+bhs_slice_t5,hold_slack_ns,0.055492
 bhs_slice_t5,max_delays_ns,7.8125
 bhs_slice_t5,period_ns,7.8125
-bhs_slice_t5,power_mw,70.1316
-bhs_slice_t5,setup_slack_ns,0.158455
+bhs_slice_t5,power_mw,70.1657
+bhs_slice_t5,setup_slack_ns,0.122911
 bhs_slice_t5,synth_cells,38225
-bhs_slice_t5,timed_endpoints,40836
-bhs_slice_t5,wire_length_um,3.17473e+06
+bhs_slice_t5,timed_endpoints,40833
+bhs_slice_t5,wire_length_um,3.18931e+06
 bhs_slice_t5_133,bench_cycles,10349
 bhs_slice_t5_133,bench_latency_cycles,8
 bhs_slice_t5_133,bench_samples_per_cycle,1
