@@ -152,6 +152,25 @@ only where a new net reaches an SRAM pin or gate. The 133 MHz round repaired
 ``bhs_slice``'s miss by sizing its driver (``place8260``, ``sg13g2_buf_2`` to
 ``sg13g2_buf_4``) and added one diode.
 
+Build of commit 5b9e030 (antenna_02)
+------------------------------------
+
+A clone of commit 5b9e030 took this run's ``bhs_slice`` databases up to routing, which
+that commit does not change, and ran the 128 MHz ECO, finishing and the 133 MHz round
+again. The ECO added 1 diode in its first round instead of 34, and met its targets in
+its third round (setup +0.168 ns, hold +0.076 ns, no slew or capacitance miss on its own
+extraction; 300 cells added, 34 resized or moved). Sign-off with ``--release`` then found
+every SRAM input within its slew limit, and three clock pins over the clock slew limit at
+the typical corner::
+
+    fail slew/func/typ_1p20V_25C: 175.55 ps (at most 150), dwell.plan_bank[5]$_DFF_PN0_/CLK; 3 of 6046 pins over
+    SIGNOFF FAIL bhs_slice (not signed off): 29 passed; failed: clocks
+
+The pin hangs on leaf ``clock_half_0_0_1_1_0`` (an ``sg13g2_buf_16`` driving 8 registers),
+which carries no diode and passed in the first build; the cause was not looked into.
+Setup was +0.168 ns, hold +0.077 ns, power 67.63 mW, 45,296 placed cells, and the own
+clock check read 2.843 ns of insertion and 0.532 ns of skew.
+
 Not done in this run: the derivative's 133 MHz round and its sign-off, a build of the
 ECO change of commit 5b9e030, the views and their comparison, and a second build for
 repeatability.

@@ -447,6 +447,16 @@ macros and the tie cells.
      - 0 (router and kit deck)
      - 1972861
      - 52828
+   * - antenna_02, ``bhs_slice``
+     - GDS, commit 5b9e030's 128 MHz ECO on antenna_01's routed database, SIGNOFF FAIL
+       (three clock pins over the clock slew limit at typical)
+     - 0.168
+     - 0.000
+     - 0.077
+     - 0
+     - 0 (router and kit deck)
+     - 1771582
+     - 45296
 
 The records are ``synth_01.rst`` (cell count against TAPS), ``place_01.rst``,
 ``place_02.rst``, ``place_03.rst``, ``full_01.rst``, ``cts_02.rst`` (tree changes judged
@@ -478,7 +488,8 @@ the SRAM clock buffers, the derivative's tree and the leaf span), and
 ``release_1_4.rst`` (all four revisions of the power recovery from a clean clone, with
 the release bars, power by class and unit against release 1.3, the views, their
 comparison and read-back, and ``views_1_4.txt``), and ``antenna_01.rst`` (the diodes at
-the SRAM pins and the strict antenna reading, three revisions rebuilt in the checkout). The power_02 row holds the flow's own figures after detailed
+the SRAM pins and the strict antenna reading, three revisions rebuilt in the checkout, and
+run antenna_02, the four-tap block's ECO of commit 5b9e030). The power_02 row holds the flow's own figures after detailed
 routing, on global-route parasitics.
 The t5_tree_01 row holds the flow's own figures on global-route parasitics after
 detailed routing. The rows of the full runs hold sign-off's figures of the extracted layout (slow corner setup, worst hold of any

@@ -39,12 +39,16 @@ rule in the layout. An own check reads each final GDS with a strict copy of the 
 antenna deck (specification, section Antennas).
 
 The figures below come from run antenna_01 (`runs/antenna_01.rst`), built in the checkout
-with the flow of commit 7be3ee7, and signed off at commit 507dd4e. `bhs_slice_133` gave
-SIGNOFF PASS with `--release`. `bhs_slice` and `bhs_slice_t5` are not signed off: each
-misses the SRAM input slew limit on one net, which carries the diodes that the 128 MHz
-ECO added again in each round. Commit 5b9e030 stops those repeated additions and has not
-been built. `bhs_slice_t5_133` was not rebuilt in that run, and its column holds release
-1.4's figures (run release_1_4, commit 4d97539), from a layout without the SRAM diodes.
+with the flow of commit 7be3ee7 and signed off at commit 507dd4e, and for `bhs_slice` from
+run antenna_02, in which commit 5b9e030's 128 MHz ECO ran again on antenna_01's routed
+database. `bhs_slice_133` of antenna_01, built on that run's earlier 128 MHz ECO, gave
+SIGNOFF PASS with `--release`. `bhs_slice` is not signed off: in antenna_01 one SRAM input
+missed its slew limit on a net that the 128 MHz ECO had loaded with diodes in each round,
+and in antenna_02, where commit 5b9e030 stopped those repeated additions and every SRAM
+input met its limit, three clock pins miss the clock slew limit at the typical corner.
+`bhs_slice_t5` misses the SRAM input slew limit on one net in antenna_01 and was not built
+with commit 5b9e030. `bhs_slice_t5_133` was not rebuilt, and its column holds release 1.4's
+figures (run release_1_4, commit 4d97539), from a layout without the SRAM diodes.
 
 Release 1.4 cut the workload power by 11 to 14% against release 1.3: clock gates on the
 480 ingress registers, one per sub-channel, and on the 320 router quarter registers, one
@@ -67,11 +71,12 @@ function's own (`runs/release_1_4.rst`, by class and by unit; `runs/power_01.rst
 
 ## Targets and results
 
-| target | limit | `bhs_slice` | `bhs_slice_133` | `bhs_slice_t5` | `bhs_slice_t5_133` (release 1.4) |
+| target | limit | `bhs_slice` (antenna_02) | `bhs_slice_133` | `bhs_slice_t5` | `bhs_slice_t5_133` (release 1.4) |
 |---|---|---|---|---|---|
-| sample clock, slow corner with OCV | 7.8125 ns, then 7.519 ns | setup +0.154 ns | setup +0.052 ns | setup +0.123 ns | setup +0.081 ns |
-| hold, every corner | no violation | +0.080 ns (fast) | +0.068 ns (fast) | +0.055 ns (fast) | +0.050 ns (fast) |
-| SRAM input slew, slow corner | 0.5952 ns | 0.6045 ns, missed | met | 0.6074 ns, missed | met |
+| sample clock, slow corner with OCV | 7.8125 ns, then 7.519 ns | setup +0.168 ns | setup +0.052 ns | setup +0.123 ns | setup +0.081 ns |
+| hold, every corner | no violation | +0.077 ns (fast) | +0.068 ns (fast) | +0.055 ns (fast) | +0.050 ns (fast) |
+| SRAM input slew, slow corner | 0.5952 ns | met (0.6045 ns in antenna_01) | met | 0.6074 ns, missed | met |
+| clock slew at the registers, typical corner | 150 ps | 175.55 ps, missed (met in antenna_01) | met | met | met |
 | clock insertion, slow corner | 3.0 ns or less (aim 2.8 ns) | 2.843 ns | 2.828 ns | 2.749 ns | 2.734 ns |
 | clock skew, slow corner | 0.6 ns or less (derivative's aim 0.55 ns) | 0.532 ns | 0.520 ns | 0.576 ns | 0.553 ns |
 | worst SRAM output, slow corner | 64 fF | 40.06 fF | 40.04 fF | 20.96 fF | 48.43 fF |
@@ -80,21 +85,20 @@ function's own (`runs/release_1_4.rst`, by class and by unit; `runs/power_01.rst
 | outline | die at most 3,075,050 and 3,407,450 um2 | 3,075,045 um2 | frozen | 3,407,443 um2 | frozen |
 | cells | about 32,000 at TAPS = 4, about 36,500 at TAPS = 5 | 32,407 logic cells | the same netlist | 38,209 logic cells | the same netlist |
 | SRAMs | 12 | 12 | 12, frozen | 12 | 12, frozen |
-| utilization | 53% at the floorplan | 53.19%, 59.11% final | 59.12% final | 53.13%, 59.31% final | 59.12% final |
+| utilization | 53% at the floorplan | 53.19%, 59.09% final | 59.12% final | 53.13%, 59.31% final | 59.12% final |
 | throughput | 1 sample per cycle per path | 1.0 | 1.0 | 1.0 | 1.0 |
 | latency | 11 + D cycles or fewer | 8 + D | 8 + D | 8 + D | 8 + D |
-| power on the workload run | 10% below release 1.3 (68.51, 71.18, 73.61, 76.47 mW) | 67.64 mW | 70.28 mW | 70.17 mW | 72.84 mW |
+| power on the workload run | 10% below release 1.3 (68.51, 71.18, 73.61, 76.47 mW) | 67.63 mW | 70.28 mW | 70.17 mW | 72.84 mW |
 | static IR drop | 3% per rail | 0.099% | 0.102% | 0.075% | 0.078% |
 | DRC, LVS | clean, no waiver | clean | clean | clean | clean |
-| sign-off | SIGNOFF PASS with --release | FAIL (slew) | SIGNOFF PASS | FAIL (slew, record) | SIGNOFF PASS |
+| sign-off | SIGNOFF PASS with --release | FAIL (clock slew) | SIGNOFF PASS | OPEN (SRAM input slew) | SIGNOFF PASS |
 | timing models against the flat netlist, 3 corners, 2 modes | within 20 ps at every port | not rebuilt (release 1.4: 0.006 ns) | not rebuilt (0.006 ns) | not rebuilt (0.007 ns) | 0.007 ns |
 
-The first four revision columns come from run antenna_01: sign-off's reports for slack,
+The first four revision columns come from runs antenna_01 and antenna_02 (`bhs_slice`): sign-off's reports for slack,
 slew, outline, cells, throughput, latency, power, drop, DRC and LVS, and the project's own
 checks for clock insertion and skew, SRAM output capacitance, the strict antenna reading,
 utilization and the instance count. The last column and the timing models' row are
-release 1.4's (run release_1_4). `bhs_slice_t5`'s record check found 12,622 excepted
-endpoints against 12,628 in `runs/signoff.csv`, release 1.4's figures. This is a single
+release 1.4's (run release_1_4). This is a single
 flat level, so flat timing is sign-off's own timing. DRC does not check density, which is
 left to the chip.
 
@@ -115,16 +119,17 @@ antenna_01.
 
 Open:
 
-- SRAM input slew at the 128 MHz revisions (`signoff/pending`): `bhs_slice`'s plan macro
-  `A_ADDR[3]` at 0.6045 ns and `bhs_slice_t5`'s two plan macros' `A_DIN[24]` at 0.6074 ns,
-  against 0.5952 ns. Each net carries four or five diodes, since every round of the
-  128 MHz ECO added diodes again for pins whose earlier diodes stood more than 40 um
-  away. Commit 5b9e030 counts a diode within 100 um as serving its pin, as the 133 MHz
-  rounds already did, and has not been built; the 133 MHz round met the limit on
-  `bhs_slice` by sizing the net's driver up.
-- `bhs_slice_t5`'s record check: 12,622 excepted and 40,833 timed endpoints against
-  12,628 and 40,836 in `runs/signoff.csv`. A run of `signoff run --record` for the
-  derivative was started on the same database.
+- `bhs_slice` (`signoff/pending`): in run antenna_02, three register clock pins on the
+  leaf `clock_half_0_0_1_1_0` at up to 175.55 ps against the clock slew limit of 150 ps at
+  the typical corner (`dwell.plan_bank[5]`); the leaf carries no diode and met the limit
+  in antenna_01, and the cause was not looked into. `bhs_slice_133` was not built on
+  antenna_02's database in a finished run.
+- `bhs_slice_t5` (`signoff/pending`): both plan macros' `A_DIN[24]` at 0.6074 ns against
+  the SRAM input slew limit of 0.5952 ns in run antenna_01. The net carries five diodes,
+  since every round of the 128 MHz ECO added diodes again for pins whose earlier diodes
+  stood more than 40 um away. Commit 5b9e030 counts a diode within 100 um as serving its
+  pin, as the 133 MHz rounds already did, and has not been built for the derivative. Its
+  figures in `runs/signoff.csv` are antenna_01's.
 - `bhs_slice_t5_133` was not rebuilt with the SRAM diodes: its figures and sign-off are
   release 1.4's, whose layout was not read with the strict antenna check.
 - The strict antenna reading passes `bhs_slice_t5` with two gates at a ratio of 204 from
