@@ -44,8 +44,8 @@ of their own.
      - electrical (two SRAM input slews), record (12,622 excepted endpoints against
        12,628 recorded)
    * - ``bhs_slice_t5_133``
-     - not run in this run
-     -
+     - SIGNOFF FAIL, 30 passed (run without ``--release``)
+     - record (12,622 excepted endpoints against 12,628 recorded)
 
 The netlists and the floorplan, grid, placement, repair and tree databases of both
 blocks came out with the MD5 sums that ``runs/release_1_4.rst`` lists, on another machine.
@@ -171,6 +171,17 @@ which carries no diode and passed in the first build; the cause was not looked i
 Setup was +0.168 ns, hold +0.077 ns, power 67.63 mW, 45,296 placed cells, and the own
 clock check read 2.843 ns of insertion and 0.532 ns of skew.
 
-Not done in this run: the derivative's 133 MHz round and its sign-off, a build of the
-ECO change of commit 5b9e030, the views and their comparison, and a second build for
-repeatability.
+``bhs_slice_133`` on antenna_02's database: the round met its targets after one pass
+(setup +0.015 ns, hold +0.078 ns on its own extraction) and touched 72 of 45,296 cells,
+every own check passed, and sign-off failed the same three clock pins (175.42 ps), with
+30 checks passed.
+
+The derivative's 133 MHz round on antenna_01's database added no diode and met its
+targets (setup +0.032 ns, hold +0.054 ns at sign-off, 72.88 mW). Its strict antenna
+reading found the same two gates at 204. ``make VARIANT=t5 own-checks-133`` started to
+rebuild the derivative's ECO under commit 5b9e030 and was stopped, so its other own
+checks were not run.
+
+Not done in this run: the derivative with commit 5b9e030, a sign-off of either 128 MHz
+revision that passes, the derivative's own checks at 133 MHz other than the strict
+antenna reading, the views and their comparison, and a second build after the tree stage.

@@ -457,6 +457,24 @@ macros and the tie cells.
      - 0 (router and kit deck)
      - 1771582
      - 45296
+   * - antenna_01, ``bhs_slice_t5_133``
+     - ECO round 1, GDS, SIGNOFF FAIL (record only, 30 passed)
+     - 0.032
+     - 0.000
+     - 0.054
+     - 0
+     - 0 (router and kit deck)
+     - 1973489
+     - 52874
+   * - antenna_02, ``bhs_slice_133``
+     - ECO round 1, GDS, SIGNOFF FAIL (the same three clock pins, 30 passed)
+     - 0.015
+     - 0.000
+     - 0.078
+     - 0
+     - 0 (router and kit deck)
+     - 1772014
+     - 45306
 
 The records are ``synth_01.rst`` (cell count against TAPS), ``place_01.rst``,
 ``place_02.rst``, ``place_03.rst``, ``full_01.rst``, ``cts_02.rst`` (tree changes judged

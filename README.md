@@ -47,8 +47,8 @@ missed its slew limit on a net that the 128 MHz ECO had loaded with diodes in ea
 and in antenna_02, where commit 5b9e030 stopped those repeated additions and every SRAM
 input met its limit, three clock pins miss the clock slew limit at the typical corner.
 `bhs_slice_t5` misses the SRAM input slew limit on one net in antenna_01 and was not built
-with commit 5b9e030. `bhs_slice_t5_133` was not rebuilt, and its column holds release 1.4's
-figures (run release_1_4, commit 4d97539), from a layout without the SRAM diodes.
+with commit 5b9e030. `bhs_slice_t5_133`, built on it, passed every sign-off check but the
+record, which found 12,622 excepted endpoints against release 1.4's 12,628.
 
 Release 1.4 cut the workload power by 11 to 14% against release 1.3: clock gates on the
 480 ingress registers, one per sub-channel, and on the 320 router quarter registers, one
@@ -71,34 +71,35 @@ function's own (`runs/release_1_4.rst`, by class and by unit; `runs/power_01.rst
 
 ## Targets and results
 
-| target | limit | `bhs_slice` (antenna_02) | `bhs_slice_133` | `bhs_slice_t5` | `bhs_slice_t5_133` (release 1.4) |
+| target | limit | `bhs_slice` (antenna_02) | `bhs_slice_133` | `bhs_slice_t5` | `bhs_slice_t5_133` |
 |---|---|---|---|---|---|
-| sample clock, slow corner with OCV | 7.8125 ns, then 7.519 ns | setup +0.168 ns | setup +0.052 ns | setup +0.123 ns | setup +0.081 ns |
-| hold, every corner | no violation | +0.077 ns (fast) | +0.068 ns (fast) | +0.055 ns (fast) | +0.050 ns (fast) |
+| sample clock, slow corner with OCV | 7.8125 ns, then 7.519 ns | setup +0.168 ns | setup +0.052 ns | setup +0.123 ns | setup +0.032 ns |
+| hold, every corner | no violation | +0.077 ns (fast) | +0.068 ns (fast) | +0.055 ns (fast) | +0.054 ns (fast) |
 | SRAM input slew, slow corner | 0.5952 ns | met (0.6045 ns in antenna_01) | met | 0.6074 ns, missed | met |
 | clock slew at the registers, typical corner | 150 ps | 175.55 ps, missed (met in antenna_01) | met | met | met |
-| clock insertion, slow corner | 3.0 ns or less (aim 2.8 ns) | 2.843 ns | 2.828 ns | 2.749 ns | 2.734 ns |
-| clock skew, slow corner | 0.6 ns or less (derivative's aim 0.55 ns) | 0.532 ns | 0.520 ns | 0.576 ns | 0.553 ns |
-| worst SRAM output, slow corner | 64 fF | 40.06 fF | 40.04 fF | 20.96 fF | 48.43 fF |
-| antenna ratio, strict reading of the GDS | 200 (up to 220 may stand) | none over 200 | none over 200 | 204 at two gates | not read |
-| instances touched by the ECO | 3% or less | | 0.156% (71 of 45,382) | | 0.138% (71 of 51,586) |
+| clock insertion, slow corner | 3.0 ns or less (aim 2.8 ns) | 2.843 ns | 2.828 ns | 2.749 ns | not measured |
+| clock skew, slow corner | 0.6 ns or less (derivative's aim 0.55 ns) | 0.532 ns | 0.520 ns | 0.576 ns | not measured |
+| worst SRAM output, slow corner | 64 fF | 40.06 fF | 40.04 fF | 20.96 fF | not measured |
+| antenna ratio, strict reading of the GDS | 200 (up to 220 may stand) | none over 200 | none over 200 | 204 at two gates | 204 at two gates |
+| instances touched by the ECO | 3% or less | | 0.156% (71 of 45,382) | | not measured |
 | outline | die at most 3,075,050 and 3,407,450 um2 | 3,075,045 um2 | frozen | 3,407,443 um2 | frozen |
 | cells | about 32,000 at TAPS = 4, about 36,500 at TAPS = 5 | 32,407 logic cells | the same netlist | 38,209 logic cells | the same netlist |
 | SRAMs | 12 | 12 | 12, frozen | 12 | 12, frozen |
-| utilization | 53% at the floorplan | 53.19%, 59.09% final | 59.12% final | 53.13%, 59.31% final | 59.12% final |
+| utilization | 53% at the floorplan | 53.19%, 59.09% final | 59.12% final | 53.13%, 59.31% final | 59.33% final (sign-off) |
 | throughput | 1 sample per cycle per path | 1.0 | 1.0 | 1.0 | 1.0 |
 | latency | 11 + D cycles or fewer | 8 + D | 8 + D | 8 + D | 8 + D |
-| power on the workload run | 10% below release 1.3 (68.51, 71.18, 73.61, 76.47 mW) | 67.63 mW | 70.28 mW | 70.17 mW | 72.84 mW |
+| power on the workload run | 10% below release 1.3 (68.51, 71.18, 73.61, 76.47 mW) | 67.63 mW | 70.28 mW | 70.17 mW | 72.88 mW |
 | static IR drop | 3% per rail | 0.099% | 0.102% | 0.075% | 0.078% |
 | DRC, LVS | clean, no waiver | clean | clean | clean | clean |
-| sign-off | SIGNOFF PASS with --release | FAIL (clock slew) | SIGNOFF PASS | OPEN (SRAM input slew) | SIGNOFF PASS |
-| timing models against the flat netlist, 3 corners, 2 modes | within 20 ps at every port | not rebuilt (release 1.4: 0.006 ns) | not rebuilt (0.006 ns) | not rebuilt (0.007 ns) | 0.007 ns |
+| sign-off | SIGNOFF PASS with --release | FAIL (clock slew) | SIGNOFF PASS | OPEN (SRAM input slew) | FAIL (record only) |
+| timing models against the flat netlist, 3 corners, 2 modes | within 20 ps at every port | not rebuilt (release 1.4: 0.006 ns) | not rebuilt (0.006 ns) | not rebuilt (0.007 ns) | not rebuilt (0.007 ns) |
 
-The first four revision columns come from runs antenna_01 and antenna_02 (`bhs_slice`): sign-off's reports for slack,
+The columns come from runs antenna_01 and antenna_02 (`bhs_slice`): sign-off's reports for slack,
 slew, outline, cells, throughput, latency, power, drop, DRC and LVS, and the project's own
 checks for clock insertion and skew, SRAM output capacitance, the strict antenna reading,
-utilization and the instance count. The last column and the timing models' row are
-release 1.4's (run release_1_4). This is a single
+utilization and the instance count. The timing models' row is release 1.4's (run
+release_1_4). `bhs_slice_t5_133`'s own checks other than the strict antenna reading were
+not run. This is a single
 flat level, so flat timing is sign-off's own timing. DRC does not check density, which is
 left to the chip.
 
@@ -122,18 +123,23 @@ Open:
 - `bhs_slice` (`signoff/pending`): in run antenna_02, three register clock pins on the
   leaf `clock_half_0_0_1_1_0` at up to 175.55 ps against the clock slew limit of 150 ps at
   the typical corner (`dwell.plan_bank[5]`); the leaf carries no diode and met the limit
-  in antenna_01, and the cause was not looked into. `bhs_slice_133` was not built on
-  antenna_02's database in a finished run.
+  in antenna_01, and the cause was not looked into. `bhs_slice_133` built on antenna_02's
+  database failed the same three pins (175.42 ps), with 30 checks passed and setup
+  +0.015 ns; the `bhs_slice_133` column above is antenna_01's.
 - `bhs_slice_t5` (`signoff/pending`): both plan macros' `A_DIN[24]` at 0.6074 ns against
   the SRAM input slew limit of 0.5952 ns in run antenna_01. The net carries five diodes,
   since every round of the 128 MHz ECO added diodes again for pins whose earlier diodes
   stood more than 40 um away. Commit 5b9e030 counts a diode within 100 um as serving its
   pin, as the 133 MHz rounds already did, and has not been built for the derivative. Its
   figures in `runs/signoff.csv` are antenna_01's.
-- `bhs_slice_t5_133` was not rebuilt with the SRAM diodes: its figures and sign-off are
-  release 1.4's, whose layout was not read with the strict antenna check.
-- The strict antenna reading passes `bhs_slice_t5` with two gates at a ratio of 204 from
-  Metal4, at the input of hold delay cell `hold16445`, within the 220 that may stand.
+- `bhs_slice_t5_133` (run antenna_01): sign-off failed only its record check (12,622
+  excepted endpoints against 12,628). `signoff run --record --only exceptions` was started
+  afterwards to renew that figure, and no full run followed it. Its own checks other than the strict
+  antenna reading were not run, since `make own-checks-133` would have rebuilt the
+  derivative's ECO under commit 5b9e030.
+- The strict antenna reading passes `bhs_slice_t5` and `bhs_slice_t5_133` with two gates
+  at a ratio of 204 from Metal4, at the input of hold delay cell `hold16445`, within the
+  220 that may stand.
 - Clock aims missed within their caps: `bhs_slice` inserts 2.843 ns against the aim of
   2.8 ns (cap 3.0 ns), and `bhs_slice_t5` skews 0.576 ns against its aim of 0.55 ns
   (cap 0.6 ns); the own clock check of run antenna_01.
