@@ -1657,8 +1657,8 @@ estimates.
    * - antenna ratio of any gate, strict reading of the GDS
      - at most 200, up to 220 may stand
      - none over 200 in ``bhs_slice`` and ``bhs_slice_133``; 204 at two gates of
-       ``bhs_slice_t5``
-     - antenna_01, strict antenna check
+       ``bhs_slice_t5`` and ``bhs_slice_t5_133``
+     - antenna_01 and antenna_02, strict antenna check
    * - die area
      - at most 3,075,050 um²
      - 3,075,045 um²

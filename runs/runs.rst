@@ -514,4 +514,5 @@ detailed routing. The rows of the full runs hold sign-off's figures of the extra
 corner), and their cell count is sign-off's placed cells (no fill or tap cells).
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures of
 release_1_4, except ``bhs_slice_t5``'s, which are antenna_01's (SIGNOFF OPEN, electrical
-open).
+open), and ``bhs_slice_t5_133``'s exception figures, which antenna_01 wrote with
+``--record --only exceptions``.

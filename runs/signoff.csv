@@ -53,7 +53,7 @@ bhs_slice_t5_133,bench_samples_per_cycle,1
 bhs_slice_t5_133,cell_area_um2,925317
 bhs_slice_t5_133,core_area_um2,3.32631e+06
 bhs_slice_t5_133,die_area_um2,3.40744e+06
-bhs_slice_t5_133,excepted_endpoints,12628
+bhs_slice_t5_133,excepted_endpoints,12622
 bhs_slice_t5_133,exceptions,7
 bhs_slice_t5_133,hold_slack_ns,0.050449
 bhs_slice_t5_133,max_delays_ns,15.3315

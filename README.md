@@ -133,8 +133,8 @@ Open:
   pin, as the 133 MHz rounds already did, and has not been built for the derivative. Its
   figures in `runs/signoff.csv` are antenna_01's.
 - `bhs_slice_t5_133` (run antenna_01): sign-off failed only its record check (12,622
-  excepted endpoints against 12,628). `signoff run --record --only exceptions` was started
-  afterwards to renew that figure, and no full run followed it. Its own checks other than the strict
+  excepted endpoints against 12,628). `signoff run --record --only exceptions` then wrote 12,622
+  to `runs/signoff.csv`, and no full run followed it. Its own checks other than the strict
   antenna reading were not run, since `make own-checks-133` would have rebuilt the
   derivative's ECO under commit 5b9e030.
 - The strict antenna reading passes `bhs_slice_t5` and `bhs_slice_t5_133` with two gates
