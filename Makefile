@@ -125,7 +125,7 @@ $(STAMPS)/route.sha: $(PNR)/5_cts.odb FORCE
 
 # timing ECO on the routed database with extracted wires, then fill and the final views
 $(STAMPS)/eco.sha: $(PNR)/6_route.odb FORCE
-	@$(STAMP) $@ flow/eco.tcl flow/macro_diodes.tcl $(call stage_patch,eco) flow/extract.tcl $(FLOW_COMMON) $(PNR)/6_route.odb
+	@$(STAMP) $@ flow/eco.tcl flow/macro_diodes.tcl flow/clock_slew.tcl flow/clock_slew_check.tcl $(call stage_patch,eco) flow/extract.tcl $(FLOW_COMMON) $(PNR)/6_route.odb
 
 $(STAMPS)/finish.sha: $(PNR)/6_eco.odb FORCE
 	@$(STAMP) $@ flow/finish.tcl $(call stage_patch,finish) $(FLOW_COMMON) $(PNR)/6_eco.odb
@@ -172,7 +172,7 @@ GDS_ENV = GDS_ALLOW_EMPTY='RM_IHPSG13_[12]P_BITKIT_16x2_(EDGE_TB|CORNER|LE_con_c
 
 define eco_round
 $(STAMPS)/eco133_round_$(1).sha: $(call eco_input,$(1)) FORCE
-	@$$(STAMP) $$@ eco/round_$(1).tcl eco/common.tcl eco/settings.tcl flow/macro_diodes.tcl flow/extract.tcl $$(FLOW_COMMON) $$(ECO_PATCHES) \
+	@$$(STAMP) $$@ eco/round_$(1).tcl eco/common.tcl eco/settings.tcl flow/macro_diodes.tcl flow/clock_slew.tcl flow/clock_slew_check.tcl flow/extract.tcl $$(FLOW_COMMON) $$(ECO_PATCHES) \
 		$(call eco_input,$(1))
 
 $(ECO133)/round_$(1).odb: $(STAMPS)/eco133_round_$(1).sha

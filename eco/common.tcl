@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source eco/settings.tcl
 source flow/macro_diodes.tcl
+source flow/clock_slew.tcl
 # a round adds a diode where a new net reaches an SRAM pin or gate, and not for one that
 # legalisation left further from its pin, since each diode added lengthens the net again; on
 # the 128 MHz layout the strict antenna check passed with diodes up to 124 um from their pins
@@ -52,6 +53,7 @@ proc extract {label} {
     read_spef -corner $corner $spef.$corner
     file delete $spef.$corner
   }
+  read_clock_slew $database $spef $folder/${tag}_clock_slew.log
   file delete $database
   # the port budgets count from the register nearest the mean clock arrival, which sign-off
   # picks on the extracted wires, so the constraints are read again once the wires are in;
@@ -95,11 +97,11 @@ proc cell_state {} {
   return $state
 }
 
-# pins of every signal net
+# pins of every signal and clock net
 proc net_state {} {
   set state {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "SIGNAL"} {
+    if {[lsearch -exact {SIGNAL CLOCK} [$net getSigType]] < 0} {
       continue
     }
     set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
@@ -153,7 +155,7 @@ proc reroute {before nets_before} {
     if {![dict exists $before $name] || [dict get $before $name] ne $value} {
       foreach iterm [[$block findInst $name] getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        if {$net ne "NULL" && [lsearch -exact {SIGNAL CLOCK} [$net getSigType]] >= 0} {
           dict set touched [$net getName] $net
         }
       }

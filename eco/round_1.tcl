@@ -16,6 +16,7 @@ set before [cell_state]
 set nets_before [net_state]
 set locked [lock_cells]
 global_route -start_incremental
+repair_clock_slew
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $eco_repair_passes \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
@@ -33,13 +34,14 @@ set eco_setup_target 0.01
 for {set pass 1} {$pass <= 3} {incr pass} {
   lassign [extract "after rerouting, pass $pass"] setup hold
   if {$setup >= $eco_setup_target && $hold >= $eco_hold_target && [sta::max_slew_violation_count] == 0 \
-    && [sta::max_capacitance_violation_count] == 0} {
+    && [sta::max_capacitance_violation_count] == 0 && [dict size $::clock_slew_misses] == 0} {
     break
   }
   set before [cell_state]
   set nets_before [net_state]
   set locked [lock_cells]
   global_route -start_incremental
+  repair_clock_slew
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $eco_repair_passes \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/macro_diodes.tcl
+source flow/clock_slew.tcl
 # a round adds a diode where a new net reaches an SRAM pin or gate, and not for one that
 # legalisation left further from its pin; at 40 um each round added another diode for the
 # same pins, and the plan macro net that ended over its slew limit carried four
@@ -54,6 +55,7 @@ proc extract {label} {
     read_spef -corner $corner $spef.$corner
     file delete $spef.$corner
   }
+  read_clock_slew $database $spef $::env(PNR_DIR)/logs/${eco_tag}_clock_slew.log
   file delete $database
   # the port budgets count from the register nearest the mean clock arrival, which sign-off
   # picks on the extracted wires, so the constraints are read again once the wires are in;
@@ -74,7 +76,8 @@ proc extract {label} {
   set capacitance [sta::max_capacitance_violation_count]
   puts [format "eco: %s, setup %.3f ns, hold %.3f ns, slew misses %d, capacitance misses %d" \
     $label [expr {$setup * 1e9}] [expr {$hold * 1e9}] $slew $capacitance]
-  return [expr {$setup < $eco_setup_target * 1e-9 || $hold < $eco_hold_target * 1e-9 || $slew || $capacitance}]
+  return [expr {$setup < $eco_setup_target * 1e-9 || $hold < $eco_hold_target * 1e-9 || $slew || $capacitance \
+    || [dict size $::clock_slew_misses]}]
 }
 
 # instance, master and place of every standard cell, to find what a round changed
@@ -89,12 +92,12 @@ proc cell_state {} {
   return $state
 }
 
-# the pins of every signal net, to find the nets whose connections a round changed: pin swaps,
+# the pins of every signal and clock net, to find the nets whose connections a round changed: pin swaps,
 # removed buffers and new cells all leave a wire that no longer fits its pins
 proc net_state {} {
   set state {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "SIGNAL"} {
+    if {[lsearch -exact {SIGNAL CLOCK} [$net getSigType]] < 0} {
       continue
     }
     set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
@@ -213,6 +216,7 @@ while {[extract "round $round"] && $round < $eco_rounds} {
     }
   }
   global_route -start_incremental
+  repair_clock_slew
   # the timer reads the extracted wires, but a net that a repair creates has none until it is
   # routed, so buffers on long new nets came out weak: after round 1 of one trial, splitting
   # long nets and rebuilding the scan-enable tree left setup at -0.87 ns and 107 slew misses.
@@ -252,7 +256,7 @@ while {[extract "round $round"] && $round < $eco_rounds} {
     if {![dict exists $before $name] || [dict get $before $name] ne $value} {
       foreach iterm [[$block findInst $name] getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        if {$net ne "NULL" && [lsearch -exact {SIGNAL CLOCK} [$net getSigType]] >= 0} {
           dict set touched [$net getName] $net
         }
       }
