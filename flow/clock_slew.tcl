@@ -1,9 +1,9 @@
 # clock-pin slew at the typical corner
 # sign-off holds every register and SRAM clock pin to 150 ps at the typical corner, which the
-# ECO's slow and fast corners do not show. A leaf that the tree left near the limit goes over it
-# when a round routes it again: the leaf clock_half_0_0_1_1_0 (an sg13g2_buf_16 with three of its
-# eight registers 180 um from the other five) read 145 ps after one 128 MHz ECO and 176 ps after
-# another, whose detailed routing had lengthened its wire by 31 fF. So every extraction of an ECO
+# ECO's slow and fast corners do not show. The leaf clock_half_0_0_1_1_0 (an sg13g2_buf_16 with
+# three of its eight registers 180 um from the other five) came out of the routing stage at
+# 175.5 ps: its path to the far registers has 660 ohm of wire, two runs of 150 ohm among them,
+# so the wire sets the slew and a stronger driver cannot mend it. So every extraction of an ECO
 # also reads the clock pins at the typical corner, and a round mends each leaf whose pins are
 # over the target, 10 ps inside the limit, before its timing repairs
 set clock_slew_target 0.140
@@ -42,8 +42,12 @@ proc read_clock_slew {database spef log} {
 }
 
 # a leaf whose clock pins are over the target: its driver takes the next stronger size of its
-# family; where it has none, a copy of the driver on the same input net, placed amid the pins
-# over the target, takes them over, so that those registers stay at the same depth of the tree
+# family; where it has none, the leaf takes the trunk's rule of double width and spacing, which
+# halves its wire's resistance and leaves the tree as it is; a leaf that already has it is split,
+# a copy of its driver on the same input net taking the pins over the target. A copy was the
+# first repair tried: on the leaf above it met the limit, but its wire to the far registers
+# loaded the parent net with 56 fF, which made the parent's other leaves 45 ps later and took
+# the insertion from 2.843 to 2.894 ns and the skew from 0.532 to 0.582 ns
 proc repair_clock_slew {} {
   global clock_slew_misses dont_use_cells
   set block [ord::get_db_block]
@@ -59,6 +63,7 @@ proc repair_clock_slew {} {
     dict lappend by_net [$net getName] $iterm
   }
   set sized 0
+  set widened 0
   set split 0
   dict for {net_name sinks} $by_net {
     set net [$block findNet $net_name]
@@ -85,6 +90,13 @@ proc repair_clock_slew {} {
       $driver_inst swapMaster [[ord::get_db] findMaster $stronger]
       puts "eco: clock net $net_name, driver [$driver_inst getName] [$master getName] to $stronger"
       incr sized
+      continue
+    }
+    set rule [$block findNonDefaultRule clock_double]
+    if {[$net getNonDefaultRule] eq "NULL" && $rule ne "NULL"} {
+      $net setNonDefaultRule $rule
+      puts "eco: clock net $net_name takes the rule clock_double"
+      incr widened
       continue
     }
     # the copy's input net takes one more load, within the kit's fanout limit of 8
@@ -122,5 +134,5 @@ proc repair_clock_slew {} {
     puts "eco: clock net $net_name, [llength $sinks] pins over the target moved to clock_slew_buffer_$index ([$master getName]) at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
     incr split
   }
-  puts "eco: clock slew, [dict size $by_net] leaves over the target, $sized drivers sized up, $split split"
+  puts "eco: clock slew, [dict size $by_net] leaves over the target, $sized drivers sized up, $widened widened, $split split"
 }
