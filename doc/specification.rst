@@ -851,6 +851,19 @@ macro, hung on such a leaf, arrived 0.29 ns later than in release 1.3 and left t
 registers on the leaf beside it set the skew at 0.589 ns (run power_03). The derivative
 keeps release 1.3's rule, the nearest leaf, and moves no leaf.
 
+The clock pins' slew limit of 150 ps holds at the typical corner, which the ECO stages'
+slow and fast corners do not time. So each extraction of the 128 MHz ECO and of every
+133 MHz round also reads the typical slew of every register and SRAM clock pin on the
+stage's own extraction, in a session of its own (``flow/clock_slew_check.tcl``), and a
+leaf with a pin over 140 ps starts a round. The round sizes up the leaf's driver; at the
+family's largest size it gives the leaf the trunk's rule of double width and spacing,
+which halves its wire's resistance and keeps the tree; a leaf that has the rule already
+is split, a copy of its driver on the same input net taking the pins over the target.
+Clock nets whose pins or cells a round changes are routed again. In ``bhs_slice`` one
+leaf left by the routing stage, an ``sg13g2_buf_16`` with three of its eight registers
+180 um from the rest, read 175.5 ps, with 660 ohm of wire to the far registers; with the
+rule it reads 112.0 ps (run release_1_5).
+
 Power
 =====
 
@@ -1084,10 +1097,10 @@ the changed nets again, and then reads slack, slew and capacitance on its own
 extraction, repairing and rerouting again up to three times until nothing misses. It
 reads the constraints again after each extraction, so that its port budgets count from
 the reference register that sign-off picks on extracted wires; its fast-corner hold
-target in ``eco/settings.tcl`` keeps 0.051 ns above zero. In release 1.4 the round
-resized 62 cells, moved 40 and added 5 hold delay cells and 9 antenna diodes, 76 of
-44,153 cells (0.172%), and ``bhs_slice_133`` signed off with +0.081 ns of setup and
-+0.064 ns of fast-corner hold (run release_1_4).
+target in ``eco/settings.tcl`` keeps 0.051 ns above zero. In release 1.5 the round
+resized 62 cells, moved 44 and added 12, 74 of 45,296 cells (0.163%), and
+``bhs_slice_133`` signed off with +0.015 ns of setup and +0.075 ns of fast-corner hold
+(run release_1_5).
 
 
 Five-tap derivative
@@ -1623,17 +1636,17 @@ estimates.
      - release_1_4 (place_03 before), utilization check
    * - ``clk_sample`` insertion delay, slow corner
      - 2.5 ns budget, at most 3.0 ns
-     - 2.857 ns routed and extracted (2.511 ns mean); 2.853 ns at 133 MHz
-     - release_1_4, clock check
+     - 2.844 ns routed and extracted (2.508 ns mean); 2.829 ns at 133 MHz
+     - release_1_5, clock check
    * - ``clk_sample`` skew, slow corner
      - 0.45 ns aim, at most 0.6 ns
-     - 0.532 ns over all sinks, routed and extracted; 0.527 ns at 133 MHz
-     - release_1_4, clock check
+     - 0.533 ns over all sinks, routed and extracted; 0.521 ns at 133 MHz
+     - release_1_5, clock check
    * - ``scan_en`` settling, slow corner
      - one sample period
-     - 2.526 ns (+4.768 ns of slack); ``scan_mode`` 4.133 ns through the reset tree;
-       at 133 MHz 2.577 ns (+4.413 ns)
-     - release_1_4, scan control check
+     - 2.631 ns (+4.656 ns of slack); ``scan_mode`` 4.115 ns through the reset tree;
+       at 133 MHz 2.579 ns (+4.420 ns)
+     - release_1_5, scan control check
    * - setup slack of the SRAM read paths, 7.8125 ns
      - about 1.5 ns
      - +0.212 ns on the platform's copy of the library (full_06); on the kit's library
@@ -1642,23 +1655,22 @@ estimates.
      - full_06 and kitlib_01, sign-off
    * - setup slack, routed, 7.8125 ns and 7.519 ns
      - 0 ns or better
-     - +0.150 ns at 7.8125 ns; +0.081 ns at 7.519 ns after ECO round 1
-     - release_1_4 (full_06, eco133_01, kitlib_01 and release_1_0 to release_1_3
-       before), sign-off
+     - +0.168 ns at 7.8125 ns; +0.015 ns at 7.519 ns after ECO round 1
+     - release_1_5, sign-off
    * - hold slack, routed, slow and fast corners
      - 0 ns or better
-     - +0.175 ns slow, +0.116 ns typical, +0.063 ns fast; at 133 MHz +0.176, +0.118
-       and +0.064 ns
-     - release_1_4 (full_06, kitlib_01 and release_1_0 to release_1_3 before), sign-off
+     - +0.160 ns slow, +0.109 ns typical, +0.068 ns fast; at 133 MHz +0.168, +0.114
+       and +0.075 ns
+     - release_1_5, sign-off
    * - static IR drop, VDD and VSS
      - at most 3%
-     - 0.098% at 67.59 mW; at 133 MHz 0.101% at 70.22 mW
-     - release_1_4, sign-off
+     - 0.099% at 67.63 mW; at 133 MHz 0.102% at 70.28 mW
+     - release_1_5, sign-off
    * - antenna ratio of any gate, strict reading of the GDS
      - at most 200, up to 220 may stand
-     - none over 200 in ``bhs_slice`` and ``bhs_slice_133``; 204 at two gates of
-       ``bhs_slice_t5`` and ``bhs_slice_t5_133``
-     - antenna_01 and antenna_02, strict antenna check
+     - none over 200 in ``bhs_slice``, ``bhs_slice_133`` and ``bhs_slice_t5_133``; 204 at
+       two gates of ``bhs_slice_t5``
+     - release_1_5, strict antenna check
    * - die area
      - at most 3,075,050 um²
      - 3,075,045 um²
@@ -1677,5 +1689,5 @@ estimates.
      - full_06, sign-off bench (+test=workload)
    * - instances touched by the 133 MHz ECO
      - at most 3%
-     - 0.172% (76 of 44,153 cells: 14 added, 62 resized, 40 moved, each counted once)
-     - release_1_4, ECO touch check
+     - 0.163% (74 of 45,296 cells: 12 added, 62 resized, 44 moved, each counted once)
+     - release_1_5, ECO touch check

@@ -475,6 +475,42 @@ macros and the tie cells.
      - 0 (router and kit deck)
      - 1772014
      - 45306
+   * - release_1_5, ``bhs_slice``
+     - GDS, ECO of commit fea2f91 (one clock leaf given the double-width rule), SIGNOFF PASS with --release; own checks pass
+     - 0.168
+     - 0.000
+     - 0.068
+     - 0
+     - 0 (router and kit deck)
+     - 1771582
+     - 45296
+   * - release_1_5, ``bhs_slice_133``
+     - ECO round 1, GDS, SIGNOFF PASS with --release; own checks pass
+     - 0.015
+     - 0.000
+     - 0.075
+     - 0
+     - 0 (router and kit deck)
+     - 1772025
+     - 45308
+   * - release_1_5, ``bhs_slice_t5``
+     - GDS, flow of commit 50a8fdb, SIGNOFF PASS with --release; own checks pass
+     - 0.152
+     - 0.000
+     - 0.054
+     - 0
+     - 0 (router and kit deck)
+     - 1972393
+     - 52754
+   * - release_1_5, ``bhs_slice_t5_133``
+     - ECO round 1, GDS, SIGNOFF PASS with --release; own checks pass
+     - 0.074
+     - 0.000
+     - 0.050
+     - 0
+     - 0 (router and kit deck)
+     - 1972790
+     - 52783
 
 The records are ``synth_01.rst`` (cell count against TAPS), ``place_01.rst``,
 ``place_02.rst``, ``place_03.rst``, ``full_01.rst``, ``cts_02.rst`` (tree changes judged
@@ -507,12 +543,14 @@ the SRAM clock buffers, the derivative's tree and the leaf span), and
 the release bars, power by class and unit against release 1.3, the views, their
 comparison and read-back, and ``views_1_4.txt``), and ``antenna_01.rst`` (the diodes at
 the SRAM pins and the strict antenna reading, three revisions rebuilt in the checkout, and
-run antenna_02, the four-tap block's ECO of commit 5b9e030). The power_02 row holds the flow's own figures after detailed
+run antenna_02, the four-tap block's ECO of commit 5b9e030), and ``release_1_5.rst`` (the cause
+and repair of the clock slew miss at the typical corner, and all four revisions signed off
+with ``--release``). The power_02 row holds the flow's own figures after detailed
 routing, on global-route parasitics.
 The t5_tree_01 row holds the flow's own figures on global-route parasitics after
 detailed routing. The rows of the full runs hold sign-off's figures of the extracted layout (slow corner setup, worst hold of any
 corner), and their cell count is sign-off's placed cells (no fill or tap cells).
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures of
-release_1_4, except ``bhs_slice_t5``'s, which are antenna_01's (SIGNOFF OPEN, electrical
-open), and ``bhs_slice_t5_133``'s exception figures, which antenna_01 wrote with
-``--record --only exceptions``.
+release_1_4, except ``bhs_slice_t5``'s, which are antenna_01's, and ``bhs_slice_t5_133``'s
+exception figures, which antenna_01 wrote with ``--record --only exceptions``; each
+release run of release_1_5 passed its record check against them.
